@@ -1,7 +1,7 @@
 # ric: the range-image compressor, hardened as one flat level
 kind = "block"
 kit = "sky130hd"
-cells = 74000                  # a ceiling: twice the planned 37,000 placed cells
+cells = 66000                  # a ceiling: twice the 33,000 placed cells of four lanes
 
 [limits]
 ir_drop_pct = 2.0              # static drop on each rail
@@ -88,3 +88,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_msps"
 min = 16.0
+
+# outline fixed at RTL freeze: 46% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 4960000
