@@ -131,7 +131,8 @@ check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
 		test $$status -eq 0 || exit 1; \
 	done
 
-# The check must reject a layout with one macro turned, on that macro's orientation.
+# The check must reject a layout with one macro turned, on that macro's orientation, and a die moved
+# off the origin, on the outline.
 test-floorplan-check: $(BUILD_DIR)/placed.odb
 	@mkdir -p $(LOG_DIR)
 	@CHECK_EDIT=tests/cases/floorplan_turned_macro.tcl $(call layout_command,flow/check_floorplan.tcl) \
@@ -140,6 +141,12 @@ test-floorplan-check: $(BUILD_DIR)/placed.odb
 	if test $$status -ne 0 && grep -q "^FAIL lane0 orientation" $(LOG_DIR)/check_turned_macro.log; then \
 		echo "the floorplan check rejects a turned macro"; \
 	else echo "the floorplan check missed a turned macro"; exit 1; fi
+	@CHECK_EDIT=tests/cases/floorplan_moved_die.tcl $(call layout_command,flow/check_floorplan.tcl) \
+		> $(LOG_DIR)/check_moved_die.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(LOG_DIR)/check_moved_die.log; \
+	if test $$status -ne 0 && grep -q "^FAIL outline: die (0.12 0.88)" $(LOG_DIR)/check_moved_die.log; then \
+		echo "the floorplan check rejects a moved die"; \
+	else echo "the floorplan check missed a moved die"; exit 1; fi
 
 # scan and X checks
 CHECK_DIR := build/checks

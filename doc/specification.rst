@@ -465,10 +465,57 @@ rst_n resets the clk domain and presetn the pclk domain. Each is asserted asynch
 
 Every flip-flop is on one of eight scan chains, scan_in[7:0] to scan_out[7:0]. Each chain holds flops of one clock only, so no lockup latch is needed. The pclk flops form chain 7, and the clk flops are balanced over chains 0 to 6. No chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ric_clock_gate, with scan_en on SCE. Each lane, the row-buffer side of the input stage and each packet buffer side has one in the RTL, and the layout clones each so that a copy serves one group of nearby registers.
 
+Clock gating
+~~~~~~~~~~~~
+
+A gate latches its enable while clk is low, so it passes a rising edge of clk exactly when its enable was high in the cycle before that edge. In the shift mode scan_en holds every gate open. The rules below are those of the func mode, and an access or a read of a macro means port 0 selected (csb0 low) at a rising edge, a read with web0 high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Passes an edge
+   * - lane l (u_gate in g_lane[l])
+     - core reset, a sample offered to the lane, an open segment, or a valid from the predictor, binarizer, coder or packer
+     - while the lane holds or is offered any sample, from the first sample of a segment to the close handshake of the last open one, and during reset
+   * - row-buffer side (u_gate in the input stage)
+     - a read returned by the row buffer
+     - exactly the edge after each edge at which the row buffer takes a read
+   * - packet buffer side A or B (u_gate_a, u_gate_b)
+     - core reset, an access issued to the side, the side's port register selected, or a read to be registered
+     - an edge at which the side's macro takes an access, the edge before it, and the edge after a read
+
+A segment is open from the edge that takes its first sample into the lane until the edge of its close handshake with the packetizer. A lane's gate is therefore closed from the edge after the close handshake of its last segment until the next sample is offered to it. The predictor's inner stages count as an open segment. The row-buffer gate has no reset term, because the registers behind it hold no state. A packet buffer side's gate is closed while that buffer has nothing to send and nothing being written: from the edge after the macro takes its last write, or the second edge after its last read.
+
+A packet is sent only after every lane has closed its segment in it. At the ports, the lane gates and the row-buffer gate are therefore closed while the header word of the packet of the last firing taken at dsp has been taken at mac and no beat of a later firing has been taken. Both packet buffer gates are closed as well once that packet's last word has been taken. The testbench checks the row-buffer and packet buffer rules at every edge from the macros' pins, and the lane rule at the port level, outside reset and the shift mode.
+
 Floorplan
 ---------
 
-The core is a rectangle of about 1.6:1, wider than tall, so that data flows west to east. Its starting utilization is 46%, taken as the area of the standard cells (scan flops and taps included) and the macros over the core area at the floorplan. With about 0.37 mm2 of cells and 1.90 mm2 of macros (six of 683.1 x 416.54 um and one of 479.78 x 397.5 um) the core is about 4.9 mm2, 2.80 by 1.75 mm. The floorplan script computes the size from the synthesized netlist.
+The core is a rectangle of about 1.6:1, wider than tall, so that data flows west to east. Its starting utilization is 46%, taken as the area of the standard cells (scan flops and taps included) and the macros over the core area at the floorplan.
+
+The outline was fixed at RTL freeze from the synthesized netlist of commit db81c84, whose RTL is the frozen one. That netlist has 292,648 um2 of standard cells, each flop counted at the size of its scan twin, and 1,897,943 um2 of macros (six of 683.1 x 416.54 um and one of 479.78 x 397.5 um). Taps take one site in every 28 um of row outside the macros, 1.64% of the row area, so the core needs (292,648 + 0.9836 x 1,897,943) / (0.46 - 0.0164) = 4,868,235 um2. At 1.6:1 that is 641 rows of 2.72 um and 6,070 sites of 0.46 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - die
+     - 0, 0
+     - 2811.98, 1762.56
+     - 6,113 sites by 648 rows, 4,956,283 um2
+   * - core
+     - 10.12, 10.88
+     - 2802.32, 1754.40
+     - 6,070 sites by 641 rows, 4,868,257 um2
+
+The die adds 22 sites on the west, 21 on the east, 4 rows on the south and 3 on the north. The flow takes die and core as fixed settings, so a later netlist or ECO moves neither the outline nor the pins, and the floorplan check holds the layout to them. With the freeze netlist the starting utilization is 45.97% at 1.601:1.
+
+The block has about 33,000 placed cells with four lanes, taps, decap and fill left out (32,885 in the sign-off run from a clean checkout of db81c84, in the run record Sign-off from a clean checkout). This replaces the estimate of about 37,000 made before trial synthesis. The cell limit of the specification is twice the four-lane count, 66,000.
 
 ::
 

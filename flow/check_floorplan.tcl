@@ -36,7 +36,17 @@ proc overlap {a b} {
 }
 
 # outline
+# Die and core must equal the fixed settings, with the die's lower-left corner at the origin.
+lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+set outline_ok 1
+foreach value [list $die_lx $die_ly $die_ux $die_uy $core_lx $core_ly $core_ux $core_uy] setting [concat $die_area $core_area] {
+    if {abs($value - $setting) > 0.0005} {
+        set outline_ok 0
+    }
+}
+verdict outline $outline_ok [format "die (%.2f %.2f) (%.2f %.2f), core (%.2f %.2f) (%.2f %.2f), die area %.0f um2" \
+    $die_lx $die_ly $die_ux $die_uy $core_lx $core_ly $core_ux $core_uy [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set ratio [expr {$core_width / $core_height}]
@@ -178,7 +188,6 @@ foreach roles [list $north_row $south_row] {
 }
 
 # pins by interface
-lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 set south_top [tcl::mathfunc::max {*}[lmap role $south_row { expr {[dict exists $macros $role] ? [lindex [dict get $macros $role] 2 3] : $core_ly} }]]
 set north_bottom [tcl::mathfunc::min {*}[lmap role $north_row { expr {[dict exists $macros $role] ? [lindex [dict get $macros $role] 2 1] : $core_uy} }]]
 set apb_east [expr {[dict exists $macros lane2] ? [lindex [dict get $macros lane2] 2 0] : $core_ux}]

@@ -24,10 +24,13 @@ set dont_use {
 }
 
 # floorplan
+# The outline is fixed at RTL freeze. 46% starting utilization at 1.6:1 gave a core of 641 rows of
+# 6,070 sites, and the die adds whole rows and sites around it, with its lower-left corner at the origin.
 # Utilization counts cells with their scan flops, taps and macros over the core area.
+set die_area {0.0 0.0 2811.98 1762.56}
+set core_area {10.12 10.88 2802.32 1754.40}
 set utilization 0.46
 set aspect 1.6
-set core_margin 10.0
 set outer_strip 60.0
 set edge_gap 30.0
 set min_channel 50.0

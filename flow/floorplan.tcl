@@ -27,17 +27,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Taps take one cell in every stretch of twice the tap distance along each row outside the macros.
-set tap [$db findMaster $tap_master]
-set site_width [um [[$tap getSite] getWidth]]
-set row_height [um [[$tap getSite] getHeight]]
-set tap_share [expr {[um [$tap getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-
-# core outline
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+# outline
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 make_tracks
 align_tracks
 
@@ -49,6 +40,9 @@ set core_uy [um [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" $core_width $core_height $cell_area $macro_area]
+set tap [$db findMaster $tap_master]
+set site_width [um [[$tap getSite] getWidth]]
+set row_height [um [[$tap getSite] getHeight]]
 
 # macro roles
 # Each macro is found by master and by name. The pin that must face the center channel is port 0's read
