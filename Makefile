@@ -192,6 +192,36 @@ test-xprop-check:
 	grep -E "ns: |^FAIL" $(XPROP_DIR)/without_reset.log | head -3; \
 	echo "the X check rejects the skid count without reset"
 
+# packer queue proof
+# A copy of the packer that also writes queue entry 2 at every push is checked against the packer
+# itself, both driven by one coder with free inputs. The bench can't catch that change, so the proof
+# must show that no port of the packer sees it.
+FORMAL_DIR := $(CHECK_DIR)/formal
+.PHONY: check-packer-queue test-packer-queue-check
+packer_queue_proof = rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1) && \
+	cp rtl/ric_prob_pkg.sv rtl/ric_coder.sv rtl/ric_packer.sv tests/proofs/packer_queue.sv tests/proofs/packer_queue.sby \
+		$(FORMAL_DIR)/$(1)/ && \
+	cp rtl/ric_packer.sv $(FORMAL_DIR)/$(1)/ric_packer_mutant.sv && \
+	patch -s -d $(FORMAL_DIR)/$(1) ric_packer_mutant.sv < tests/cases/packer_queue_$(1)_written.patch && \
+	(cd $(FORMAL_DIR)/$(1) && sby -f packer_queue.sby $(2) > sby.log 2>&1)
+
+check-packer-queue:
+	@$(call packer_queue_proof,entry2) || { grep -E "summary|ERROR" $(FORMAL_DIR)/entry2/sby.log | tail -8; \
+		echo "FAIL packer queue: the extra write of entry 2 is not proved unseen"; exit 1; }
+	@grep -E "successful proof|reached cover" $(FORMAL_DIR)/entry2/sby.log
+	@echo "the extra write of entry 2 changes no port of the packer"
+
+# The proof must reject an extra write of entry 1, which overwrites an entry still held.
+test-packer-queue-check:
+	@if $(call packer_queue_proof,entry1,prove); then \
+		echo "the packer queue proof missed the extra write of entry 1"; exit 1; \
+	fi; \
+	if grep -q "returned FAIL for basecase" $(FORMAL_DIR)/entry1/sby.log; then \
+		grep -m 2 "failed assertion" $(FORMAL_DIR)/entry1/sby.log; \
+		echo "the packer queue proof rejects the extra write of entry 1"; \
+	else grep -E "summary|ERROR" $(FORMAL_DIR)/entry1/sby.log | tail -5; \
+		echo "the packer queue proof gave no counterexample for entry 1"; exit 1; fi
+
 # GDS
 $(eval $(call content_hash,gds,flow/gds.py $(BUILD_DIR)/final.odb))
 $(BUILD_DIR)/final.gds: $(HASH_DIR)/gds
@@ -324,7 +354,7 @@ ci-model:
 	python3 model/gen_tables.py --check
 	python3 -m unittest -q
 
-ci-unit: unit
+ci-unit: unit check-packer-queue test-packer-queue-check
 
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
