@@ -222,6 +222,31 @@ test-packer-queue-check:
 	else grep -E "summary|ERROR" $(FORMAL_DIR)/entry1/sby.log | tail -5; \
 		echo "the packer queue proof gave no counterexample for entry 1"; exit 1; fi
 
+# region assertion
+# The packetizer's write_in_region assertion must fire on the bound run with the region cut to 48
+# words, below that run's longest segment of 53.
+REGION_DIR := $(CHECK_DIR)/region
+KIT_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+.PHONY: test-region-assertion
+test-region-assertion:
+	@rm -rf $(REGION_DIR)
+	@mkdir -p $(REGION_DIR)
+	@cp --parents $(RTL_FILES) $(REGION_DIR)
+	@patch -s -p1 -d $(REGION_DIR) < tests/cases/packetizer_short_region.patch
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ric_tb \
+		--Mdir $(REGION_DIR)/obj -DFUNCTIONAL -DUNIT_DELAY= $(KIT_CELL_MODELS) $(addprefix $(REGION_DIR)/,$(RTL_FILES)) \
+		tb/models/*.v $(BENCH_FILES) > $(REGION_DIR)/build.log 2>&1 || { tail -5 $(REGION_DIR)/build.log; exit 1; }
+	@if $(REGION_DIR)/obj/Vric_tb +test=bound +period_ns=12.5 > $(REGION_DIR)/bound.log 2>&1; then \
+		echo "the region assertion missed a segment longer than its region"; exit 1; \
+	fi; \
+	if grep -q "Assertion failed in ric_tb.dut.u_packetizer.write_in_region" $(REGION_DIR)/bound.log; then \
+		grep -m 1 "Assertion failed" $(REGION_DIR)/bound.log; \
+		echo "the region assertion fires on a segment longer than its region"; \
+	else tail -5 $(REGION_DIR)/bound.log; \
+		echo "the bound run failed without the region assertion"; exit 1; fi
+
 # GDS
 $(eval $(call content_hash,gds,flow/gds.py $(BUILD_DIR)/final.odb))
 $(BUILD_DIR)/final.gds: $(HASH_DIR)/gds
@@ -354,7 +379,7 @@ ci-model:
 	python3 model/gen_tables.py --check
 	python3 -m unittest -q
 
-ci-unit: unit check-packer-queue test-packer-queue-check
+ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion
 
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8

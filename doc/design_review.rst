@@ -21,7 +21,7 @@ The plan was reviewed before any design work, by reading and arithmetic only, ag
      - Region of 4,096 bits, 10-bit flush. Sample 61 starts at 3,960 bits and ends at 4,020. A rule that decides sample 62 from the count before sample 61 without its worst case codes it normally, and the segment can overrun its region.
      - high
      - The case cannot arise. The worst sample costs 58 bits, not the 88 that the plan assumed, so a segment holds at most 3,722 bits and no bound check or fallback is needed (specification, Segment size). The fallback was removed.
-     - model test test_worst_normal_sample; packetizer assertion that no lane writes outside its region; bench run ``bound`` on the model's costliest data, compared word for word
+     - model test test_worst_normal_sample; packetizer assertion write_in_region at every word (see R9); bench run ``bound`` on the model's costliest data, compared word for word
    * - R3
      - A registered mac_ready: when it falls the word on the port is lost, and when it rises a word is sent twice. The CRC fails.
      - high
@@ -72,3 +72,23 @@ The plan was reviewed before any design work, by reading and arithmetic only, ag
      - high
      - The packer writes a released run at one byte per cycle and stalls the coder through a registered ready, with room for the outputs in flight (specification, Byte packer).
      - bench run ``bound`` on the ffrun vectors (a 36-byte run) under long MAC stalls; coder and packer unit test with runs longer than the FIFO
+
+Review of the fallback removal
+------------------------------
+
+Once the segment fallback had been removed, the specification, the reference model and its tests, and the RTL of the coder, packer and packetizer were read again against the bound that replaced it. The 58-bit bound holds. A sample costs at most 58 bits, so a segment of 64 samples costs at most 3,722 bits, which fits the 4,096-bit region of a lane with four lanes. A search of the context bins written apart from the model's test gave the same 42 bits. The reading added R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - With four lanes write_index is 7 bits wide and the region holds 128 words, so the packetizer's assertion that the index lies inside the region can never fail. A 129th word of a segment would wrap onto word 0 of its region, unseen until the close.
+     - low
+     - The packetizer asserts at each word that the lane's count of words since its close is below the region (write_in_region). The count is close_words, one bit wider than the index, so the netlist is unchanged.
+     - assertion write_in_region in every bench run; ``make test-region-assertion``, which cuts the region to 48 words and sees the assertion fire in run ``bound``, whose longest segment is 53 words

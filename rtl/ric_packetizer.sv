@@ -509,7 +509,11 @@ module ric_packetizer #(
 
   // invariants
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 3'd4));
-  assert property (@(posedge clk) disable iff (!rst_n) write_found |-> 32'(write_index[write_lane]) < REGION);
+  // Each word is checked against the lane's count of words taken since its close, which close_words
+  // carries between closes. The count has one bit more than write_index, so a word past the region
+  // fails here instead of wrapping onto the first word of the region.
+  write_in_region: assert property (@(posedge clk) disable iff (!rst_n)
+      write_found |-> 32'(close_words[write_lane]) < REGION);
   assert property (@(posedge clk) disable iff (!rst_n)
       close_found |-> close_words[close_lane] != 8'd0 && 32'(close_words[close_lane]) <= REGION);
 

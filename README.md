@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. It takes about eight minutes.
+It checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, proves that sign-off's surviving mutant of the packer queue changes no port of the packer, sees the packetizer's region assertion fire on a short region, runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. It takes about ten minutes.
 
 `make gds` builds the layout to GDS in `build/ric/` in about five minutes. `make signoff` builds it and runs the sign-off command and the project's own checks (about 40 minutes). `make handoff` writes the views for chip integration (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC and the clock layer report) to `build/ric/handoff/`.
 
