@@ -258,19 +258,24 @@ gds: $(BUILD_DIR)/final.gds
 # Every view is written from the final database, the timing views one corner a session, and the static
 # drop at the strap ends is reported beside them. The check then reads the views back in OpenROAD: each
 # netlist against the kit's own views with the parasitics and constraints of a corner, and the abstract
-# with the timing views under a top that joins every port.
+# with the timing views under a top that joins every port. The timing reports are made in OpenROAD
+# from the final DEF with the hand-off's SPEF and constraints, one mode and corner a session, and the
+# check reads each back for its sections.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SCRIPTS := flow/handoff_setup.tcl flow/handoff_views.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl flow/handoff_ir.tcl
-HANDOFF_CHECKS := flow/handoff_check.tcl flow/handoff_check_macro.tcl
+HANDOFF_TIMING := func/ss_100C_1v60 func/tt_025C_1v80 func/ff_n40C_1v95 shift/ss_100C_1v60 shift/ff_n40C_1v95
+HANDOFF_SCRIPTS := flow/handoff_setup.tcl flow/handoff_views.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl flow/handoff_ir.tcl flow/handoff_timing.tcl
+HANDOFF_CHECKS := flow/handoff_check.tcl flow/handoff_check_macro.tcl flow/handoff_check_timing.tcl
 handoff_steps = $(call layout_command,flow/handoff_views.tcl) \
 	&& for mode in func shift; do HANDOFF_MODE=$$mode $(call layout_command,flow/handoff_sdc.tcl) || exit 1; done \
 	&& for corner in $(HANDOFF_CORNERS); do HANDOFF_CORNER=$$corner $(call layout_command,flow/handoff_model.tcl) || exit 1; done \
-	&& $(call layout_command,flow/handoff_ir.tcl)
+	&& $(call layout_command,flow/handoff_ir.tcl) \
+	&& for run in $(HANDOFF_TIMING); do \
+		HANDOFF_MODE=$${run%/*} HANDOFF_CORNER=$${run\#*/} $(handoff_check) flow/handoff_timing.tcl || exit 1; done
 handoff_check = BUILD_DIR=$(BUILD_DIR) MACRO_VIEWS=$(MACRO_VIEWS) openroad -no_init -exit
 .PHONY: handoff test-handoff-check
 
-$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds))
+$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds))
 $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
 	@rm -rf $(HANDOFF_DIR) $(BUILD_DIR)/handoff_work
 	@mkdir -p $(HANDOFF_DIR)
@@ -289,6 +294,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_run,$(corner)_func,HANDOFF_CORNER=$(corner) HANDOFF_MODE=func,flow/handoff_check.tcl)) \
 	$(call handoff_check_run,tt_025C_1v80_shift,HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=shift HANDOFF_NETLIST=ric_pg.v,flow/handoff_check.tcl) \
 	$(call handoff_check_run,macro,,flow/handoff_check_macro.tcl) \
+	$(call handoff_check_run,timing,HANDOFF_TIMING="$(HANDOFF_TIMING)",flow/handoff_check_timing.tcl) \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
 # The clock layer report goes with the views: every clock net above the leaves, its layers and widths.
@@ -296,7 +302,8 @@ handoff: $(BUILD_DIR)/reports/handoff_check.rpt
 	@$(MAKE) --no-print-directory report-clock-layers
 	@cp $(BUILD_DIR)/reports/clock_layers.rpt $(HANDOFF_DIR)/ric_clock_layers.rpt
 
-# The check must reject a SPEF without the net of one port, and an abstract without one pin.
+# The check must reject a SPEF without the net of one port, an abstract without one pin, and a timing
+# report with one section emptied and another dropped.
 test-handoff-check: $(HANDOFF_DIR)/SHA256SUMS
 	@mkdir -p $(LOG_DIR)
 	@CHECK_EDIT=tests/cases/handoff_spef_without_net.tcl HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=func \
@@ -311,6 +318,13 @@ test-handoff-check: $(HANDOFF_DIR)/SHA256SUMS
 	if test $$status -ne 0 && grep -q "^FAIL lef .* missing irq" $(LOG_DIR)/check_lef_without_pin.log; then \
 		echo "the hand-off check rejects an abstract without a pin"; \
 	else echo "the hand-off check missed an abstract without a pin"; exit 1; fi
+	@CHECK_EDIT=tests/cases/handoff_timing_without_section.tcl HANDOFF_TIMING="$(HANDOFF_TIMING)" \
+		$(handoff_check) flow/handoff_check_timing.tcl > $(LOG_DIR)/check_timing_without_section.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(LOG_DIR)/check_timing_without_section.log; \
+	if test $$status -ne 0 && grep -q "^FAIL timing func ss_100C_1v60: section hold clk is empty" $(LOG_DIR)/check_timing_without_section.log \
+		&& grep -q "^FAIL timing func ss_100C_1v60: section coder loop is missing" $(LOG_DIR)/check_timing_without_section.log; then \
+		echo "the hand-off check rejects a timing report with an empty and a missing section"; \
+	else echo "the hand-off check missed an empty or missing section of a timing report"; exit 1; fi
 
 # clock reports
 # Both read the final DEF in OpenROAD. The clock report times every sink of each clock at the slow

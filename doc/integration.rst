@@ -6,7 +6,7 @@ Raker-RIC integration
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/ric/handoff/``, then reads every one of them back in OpenROAD and keeps its verdicts in ``build/ric/reports/handoff_check.rpt``. ``SHA256SUMS`` in the same folder lists the digest of each view. ``make test-handoff-check`` shows the check failing on a SPEF without one net and on an abstract without one pin.
+``make handoff`` writes the views and the timing reports from the final layout into ``build/ric/handoff/``, then reads every one of them back in OpenROAD and keeps its verdicts in ``build/ric/reports/handoff_check.rpt``. ``SHA256SUMS`` in the same folder lists the digest of each view and report. ``make test-handoff-check`` shows the check failing on a SPEF without one net, on an abstract without one pin, and on a timing report with one section emptied and another dropped.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +35,109 @@ Views
    * - ric_func.sdc, ric_shift.sdc
      - the block's constraints of the two modes, each one file
      - from ``constraints/``, with the reference registers named
+   * - ric_timing_<mode>_<corner>.rpt
+     - timing of the final layout with its parasitics and the derates, described below
+     - OpenROAD's timer, one mode and corner a session
    * - ric_clock_layers.rpt
      - every clock net above the leaf buffers with its routed layers, lengths and narrowest widths, and the spacing check (not in SHA256SUMS)
      - the project's clock layer report
 
 The netlists, SPEF and constraints name the same instances as the layout. The timing model takes the functional constraints without their driving cells, which write_timing_model would count into every arc of the clock ports.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+The timing views carry the derates only in their checks, so the block's own timing with every derate is handed over as reports. Each report is made in a session of its own from the final DEF, the hand-off SPEF of its corner and the hand-off constraints of its mode, with propagated clocks and SIGNOFF_ROLE set to the corner's role. The cells are timed with the kit's Liberty of the corner, and the SRAMs with their typical view under the SRAM derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Role
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - ric_timing_func_ss_100C_1v60.rpt
+     - slow
+     - 0.576 (clk)
+     - 0.570 (clk)
+   * - ric_timing_func_tt_025C_1v80.rpt
+     - typical
+     - 3.099 (inputs)
+     - 0.278 (inputs)
+   * - ric_timing_func_ff_n40C_1v95.rpt
+     - fast
+     - 3.866 (inputs)
+     - 0.136 (inputs)
+   * - ric_timing_shift_ss_100C_1v60.rpt
+     - slow
+     - 4.616 (inputs)
+     - 0.570 (clk)
+   * - ric_timing_shift_ff_n40C_1v95.rpt
+     - fast
+     - 9.868 (inputs)
+     - 0.136 (inputs)
+
+No endpoint has negative slack in any report. Each report begins with the files it read and the count of drivers without parasitics, which are the outputs that drive nothing (the check of each SPEF finds every loaded net annotated). Its sections are headed by their names in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Content
+   * - summary
+     - for each path group, the worst slack and the total negative slack of setup and of hold, and the number of endpoints below zero
+   * - clock insertion
+     - for clk and pclk, the earliest, latest and mean arrival over the register and SRAM clock pins and their spread, from the late and from the early arrivals; the three SRAM clock pins of unused ports are tied low and listed apart
+   * - coder loop
+     - functional mode only: for each lane, the worst setup slack into the coder's loop registers and its startpoint, the worst setup slack from the forwarding registers, and the worst hold slack into the loop, with the worst path of each kind in full
+   * - setup GROUP, hold GROUP
+     - the three worst paths of the group, one for each endpoint, with the clock paths expanded and the slew, load and input pin of every stage
+
+.. list-table:: Path groups
+   :header-rows: 1
+
+   * - Group
+     - Paths
+   * - clk, pclk
+     - register to register within the clock, SRAMs included
+   * - inputs
+     - from every input port but the clocks, resets included
+   * - outputs
+     - to every output port
+   * - clk_to_pclk, pclk_to_clk
+     - the crossings, bounded to 12.5 ns by the constraints, with no hold check
+   * - asynchronous
+     - recovery and removal checks of the registers behind the reset synchronizers
+
+In the shift mode test_mode bypasses the reset synchronizers, so the reset paths start at the ports and fall in the inputs group, and the asynchronous group is empty. A dash in the summary marks a group without paths of that check.
+
+The coder loop registers are range_q, state_q and lps_ranges of each lane's coder, which hold the range, the state of the current bin and the range_lps values looked up a cycle ahead. The first column takes every register path into them, and the second only those from the forwarding registers W and C (work_word and copy_word). At ss_100C_1v60 the loop has 1.123 ns of setup slack at worst (lane 1, from the coder's sequencing), and the paths from W and C 4.608 ns.
+
+.. list-table:: Clock insertion in the timing reports (ns)
+   :header-rows: 1
+
+   * - Corner
+     - clk, late
+     - clk, early
+     - pclk, late
+     - pclk, early
+   * - ss_100C_1v60
+     - 2.984 to 3.417, skew 0.433
+     - 2.603 to 2.982, skew 0.379
+     - 0.940 to 0.954, skew 0.014
+     - 0.824 to 0.837, skew 0.012
+   * - tt_025C_1v80
+     - 1.590 to 1.811, skew 0.221
+     - 1.438 to 1.639, skew 0.200
+     - 0.511 to 0.521, skew 0.009
+     - 0.463 to 0.471, skew 0.008
+   * - ff_n40C_1v95
+     - 1.052 to 1.202, skew 0.150
+     - 0.914 to 1.044, skew 0.130
+     - 0.345 to 0.352, skew 0.007
+     - 0.302 to 0.307, skew 0.006
+
+A report session fails, and with it ``make handoff``, when a command fails or a section comes out empty. The check reads every report back, and fails on a missing or empty section, a summary line that it can't read, and a path section whose first path does not have the slack that the summary gives.
 
 Outline and pins
 ----------------
@@ -285,7 +383,10 @@ What the views leave out
 - The setup and hold arcs carry the block's derates. The clock tree and clock-to-output arcs carry none, and take the chip's cell derates on the ric instance. No check derate should be put on it.
 - write_timing_model leaves out exceptions given with -through or -to, so the crossings' bounds and the functional bound on scan_out are timed there as ordinary paths, and the views can be tighter than the constraints.
 - The shift mode has no timing view, and the views hold no power or leakage data.
-- The parasitics come from the layout tool's extraction. OpenROAD's extraction with the same rules puts the clk reference register 0.09 ns earlier at ss_100C_1v60 and reads 0.17 ns more setup slack.
+- The parasitics come from the layout tool's extraction. OpenROAD's extraction with the same rules puts the clk reference register 0.09 ns earlier at ss_100C_1v60 and reads 0.17 ns more setup slack. The timing reports take the hand-off SPEF too. With OpenROAD's extraction the same report script reads 0.745 ns of setup slack at ss_100C_1v60 and clk late arrivals of 2.848 to 3.337 ns, as in the Clocks section above.
+- Every slack and arrival in the timing reports that passes through an SRAM, its clock pins among the clock sinks included, comes from the typical view under the SRAM derates, so it is an estimate.
+- The timing reports show the three worst paths of each group and check, and the totals of the endpoints below zero. They hold no slew, capacitance or fanout checks, no pulse width checks and no crosstalk, and their derates are flat. The typical corner has a report of the functional mode only, and the shift mode is reported at ss_100C_1v60 and ff_n40C_1v95.
+- The timing reports count the port budgets from the reference registers of the hand-off constraints, where sign-off takes the mean clock arrival of each corner, so their port slacks can differ from sign-off's by the distance between the two.
 - The GDS holds no metal fill.
 
 A chip signed off with the same sign-off command lists ric as a macro with ric.lef, ric.gds and the three Liberty files by role, and lists the two SRAM masters as macros at the chip level too.
