@@ -1,19 +1,22 @@
-# equivalence of the placed netlist with the RTL
+# equivalence of a layout netlist with the RTL
+# The netlist and the job folder take the name of the database's stage, placed by default and final
+# under sign-off, so that the verdict names the layout that was checked.
 EQUIV_DIR := build/equiv
 EQUIV_DATABASE ?= $(BUILD_DIR)/placed.odb
-EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
+EQUIV_STAGE = $(basename $(notdir $(EQUIV_DATABASE)))
+EQUIV_NETLIST ?= $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULTS := gate clone synth_gate
 equivalence_command = RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
 	tools/equivalence/check_equivalence.sh $(1) $(2) $(BUILD_DIR)/stages $(3)
 .PHONY: check-equivalence test-equivalence-check
 
-$(EQUIV_DIR)/placed.v: $(EQUIV_DATABASE) tests/scan/write_netlist.tcl
+$(EQUIV_DIR)/$(EQUIV_STAGE).v: $(EQUIV_DATABASE) tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
 	@NETLIST_INPUT=$< NETLIST_OUTPUT=$@ $(call layout_command,tests/scan/write_netlist.tcl) \
-		> $(EQUIV_DIR)/placed_netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/placed_netlist.log; exit 1; }
+		> $(EQUIV_DIR)/$(EQUIV_STAGE)_netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/$(EQUIV_STAGE)_netlist.log; exit 1; }
 
 check-equivalence: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
-	@$(call equivalence_command,$(EQUIV_NETLIST),$(BUILD_DIR)/synth.v,$(EQUIV_DIR)/placed)
+	@$(call equivalence_command,$(EQUIV_NETLIST),$(BUILD_DIR)/synth.v,$(EQUIV_DIR)/$(EQUIV_STAGE))
 
 # Each damaged netlist must fail its own job, with the damaged instance among the suspects: a gate
 # and a clock gate copy in the layout netlist, and a gate in the synthesized one.
