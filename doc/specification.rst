@@ -468,27 +468,27 @@ Every flip-flop is on one of eight scan chains, scan_in[7:0] to scan_out[7:0]. E
 Clock gating
 ~~~~~~~~~~~~
 
-A gate latches its enable while clk is low, so it passes a rising edge of clk exactly when its enable was high in the cycle before that edge. In the shift mode scan_en holds every gate open. The rules below are those of the func mode, and an access or a read of a macro means port 0 selected (csb0 low) at a rising edge, a read with web0 high.
+A gate latches its enable while clk is low, so it passes a rising edge of clk exactly when its enable was high in the cycle before that edge. In the shift mode scan_en holds every gate open. The rules below are those of the func mode. An access of a buffer macro means port 0 selected (csb0 low) at a rising edge of clk, and a read is an access with web0 high.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Enable
-     - Passes an edge
+     - Passes
    * - lane l (u_gate in g_lane[l])
      - core reset, a sample offered to the lane, an open segment, or a valid from the predictor, binarizer, coder or packer
-     - while the lane holds or is offered any sample, from the first sample of a segment to the close handshake of the last open one, and during reset
-   * - row-buffer side (u_gate in the input stage)
-     - a read returned by the row buffer
+     - every edge from the first one after a sample is offered to the lane up to the edge of the close handshake of its last open segment, and every edge during core reset
+   * - row-buffer side of the input stage (u_gate in u_input)
+     - a read registered at the row buffer's pins
      - exactly the edge after each edge at which the row buffer takes a read
    * - packet buffer side A or B (u_gate_a, u_gate_b)
      - core reset, an access issued to the side, the side's port register selected, or a read to be registered
-     - an edge at which the side's macro takes an access, the edge before it, and the edge after a read
+     - an edge at which the side's macro takes an access and the edge before it, the edge after a read, and every edge during core reset
 
-A segment is open from the edge that takes its first sample into the lane until the edge of its close handshake with the packetizer. A lane's gate is therefore closed from the edge after the close handshake of its last segment until the next sample is offered to it. The predictor's inner stages count as an open segment. The row-buffer gate has no reset term, because the registers behind it hold no state. A packet buffer side's gate is closed while that buffer has nothing to send and nothing being written: from the edge after the macro takes its last write, or the second edge after its last read.
+A segment is open from the edge that takes its first sample into the lane until the edge of its close handshake with the packetizer. A lane's gate is therefore closed from the edge after the close handshake of its last segment until a sample of the next firing is offered to it. The pack_valid term adds nothing to the lane's enable, because a segment stays open while its coder offers bits. The row-buffer gate has no reset term, because the registers behind it have no reset. A packet buffer side's gate is closed while that buffer has nothing to send and nothing being written, from the edge after its macro takes its last write, or the second edge after its last read.
 
-A packet is sent only after every lane has closed its segment in it. At the ports, the lane gates and the row-buffer gate are therefore closed while the header word of the packet of the last firing taken at dsp has been taken at mac and no beat of a later firing has been taken. Both packet buffer gates are closed as well once that packet's last word has been taken. The testbench checks the row-buffer and packet buffer rules at every edge from the macros' pins, and the lane rule at the port level, outside reset and the shift mode.
+A packet is sent only after every lane has closed its segment in it. At the ports, the lane gates and the row-buffer gate are therefore closed from the cycle in which the header word of the packet of the last firing taken at dsp is taken at mac, until a beat of a later firing is taken. Both packet buffer gates are closed once that packet's last word has been taken as well.
 
 Floorplan
 ---------
