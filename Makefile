@@ -247,6 +247,38 @@ test-region-assertion:
 	else tail -5 $(REGION_DIR)/bound.log; \
 		echo "the bound run failed without the region assertion"; exit 1; fi
 
+# clock gate rules
+# The testbench runs with probes bound to every clock gate cell and buffer macro, which hold the
+# gates to the specification's rules. Sign-off's runs of the bench may not reach inside the design,
+# so these runs stand beside them.
+GATE_DIR := $(CHECK_DIR)/gates
+GATE_RUNS := registers workload backpressure
+GATE_FAULTS := lane_held_open row_opened_early side_held_open
+.PHONY: check-gates test-gates-check
+check-gates:
+	@BENCH_COMPILE="$(call bench_compile,ric_tb,$(GATE_DIR)/rtl/obj)" tests/gates/check_gates.sh . $(GATE_DIR)/rtl $(GATE_RUNS)
+
+# The rules must reject a lane gate held open, the row-buffer gate opened a cycle early and packet
+# buffer gate B held open, each patched into a copy of the RTL.
+test-gates-check:
+	@for fault in $(GATE_FAULTS); do \
+		case $$fault in \
+			lane_held_open) expected="lane 0 clock gate passed an edge after the last packet header";; \
+			row_opened_early) expected="row buffer clock gate passed an edge without a read";; \
+			side_held_open) expected="packet buffer B clock gate passed an edge with no access";; \
+		esac; \
+		rm -rf $(GATE_DIR)/$$fault; mkdir -p $(GATE_DIR)/$$fault; \
+		cp --parents $(RTL_FILES) $(GATE_DIR)/$$fault; \
+		patch -s -p1 -d $(GATE_DIR)/$$fault < tests/cases/gate_$$fault.patch || exit 1; \
+		if BENCH_COMPILE="$(call bench_compile,ric_tb,$(GATE_DIR)/$$fault/run/obj)" \
+			tests/gates/check_gates.sh $(GATE_DIR)/$$fault $(GATE_DIR)/$$fault/run registers \
+			> $(GATE_DIR)/$$fault.log 2>&1; then \
+			echo "the gate rules missed $$fault"; exit 1; \
+		fi; \
+		grep -m 1 "$$expected" $(GATE_DIR)/$$fault.log \
+			|| { tail -3 $(GATE_DIR)/$$fault.log; echo "the gate rules failed $$fault for another reason"; exit 1; }; \
+	done; echo "the gate rules reject every fault: $(GATE_FAULTS)"
+
 # GDS
 $(eval $(call content_hash,gds,flow/gds.py $(BUILD_DIR)/final.odb))
 $(BUILD_DIR)/final.gds: $(HASH_DIR)/gds
