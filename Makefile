@@ -279,6 +279,34 @@ test-gates-check:
 			|| { tail -3 $(GATE_DIR)/$$fault.log; echo "the gate rules failed $$fault for another reason"; exit 1; }; \
 	done; echo "the gate rules reject every fault: $(GATE_FAULTS)"
 
+# lane gate proof
+# pack_valid in a lane's gate enable is covered by its other terms in every state that segments of 16
+# samples or more reach (the input stage deals 64), so sign-off's mutant that drops it changes
+# nothing. The proof turns the clock gate into clock enables and leaves the state memory's read data
+# free.
+lane_gate_proof = rm -rf $(FORMAL_DIR)/lane_gate_$(1) && mkdir -p $(FORMAL_DIR) && \
+	(cd tests/proofs && sby -f -d $(abspath $(FORMAL_DIR))/lane_gate_$(1) lane_gate.sby $(1)) \
+		> $(FORMAL_DIR)/lane_gate_$(1).log 2>&1
+.PHONY: check-lane-gate test-lane-gate-check
+check-lane-gate:
+	@$(call lane_gate_proof,reach) || { grep -E "summary|ERROR" $(FORMAL_DIR)/lane_gate_reach.log | tail -5; \
+		echo "FAIL lane gate: pack_valid was not reached"; exit 1; }
+	@$(call lane_gate_proof,prove) || { grep -E "summary|ERROR" $(FORMAL_DIR)/lane_gate_prove.log | tail -5; \
+		echo "FAIL lane gate: pack_valid is not proved covered"; exit 1; }
+	@grep -h -E "reached cover|DONE" $(FORMAL_DIR)/lane_gate_reach.log $(FORMAL_DIR)/lane_gate_prove.log
+	@echo "pack_valid adds nothing to the lane's gate enable"
+
+# The proof must reject the claim that the other terms cover pack_valid without open_segments.
+test-lane-gate-check:
+	@if $(call lane_gate_proof,wrong); then \
+		echo "the lane gate proof missed the enable without open_segments"; exit 1; \
+	fi; \
+	if grep -q "DONE (FAIL" $(FORMAL_DIR)/lane_gate_wrong.log; then \
+		grep -m 1 "failed assertion" $(FORMAL_DIR)/lane_gate_wrong.log; \
+		echo "the lane gate proof rejects the enable without open_segments"; \
+	else grep -E "summary|ERROR" $(FORMAL_DIR)/lane_gate_wrong.log | tail -5; \
+		echo "the lane gate proof gave no counterexample"; exit 1; fi
+
 # GDS
 $(eval $(call content_hash,gds,flow/gds.py $(BUILD_DIR)/final.odb))
 $(BUILD_DIR)/final.gds: $(HASH_DIR)/gds
