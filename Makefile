@@ -453,7 +453,8 @@ ci-model:
 	python3 model/gen_tables.py --check
 	python3 -m unittest -q
 
-ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion
+ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion check-gates test-gates-check \
+	check-lane-gate test-lane-gate-check
 
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
