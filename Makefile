@@ -490,10 +490,12 @@ check-sources: $(BUILD_DIR)/final.odb
 
 # sign-off
 # The whole level from synthesis to GDS, the sign-off command on it, then the project's own checks on
-# the same layout. Every step runs, and the target fails if any of them failed.
+# the same layout, and the clock gate rules and the two proofs on the RTL. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/ric
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence
+OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
+	check-gates check-lane-gate check-packer-queue
 .PHONY: signoff
 signoff: gds
 	@status=0; \
