@@ -1,7 +1,7 @@
 Raker-RIC integration
 =====================
 
-``ric`` is delivered to the chip as a hardened block of 2812.20 by 1763.52 um on sky130hd, with its seven SRAM macros inside. Its signals use met1 to met4, its supply grid met4 and met5, and its supply pins are the met5 straps. The ports and their behaviour are given in the interface document (Raker-RIC interface), and the clock tree, power grid and timing budgets in the specification (Raker-RIC specification, Clock tree, Power and Timing).
+``ric`` is delivered to the chip as a hardened block of 2811.98 by 1762.56 um on sky130hd, with its seven SRAM macros inside. Its signals use met1 to met4, its supply grid met4 and met5, and its supply pins are the met5 straps. The ports and their behaviour are given in the interface document (Raker-RIC interface), and the clock tree, power grid and timing budgets in the specification (Raker-RIC specification, Clock tree, Power and Timing).
 
 Views
 -----
@@ -58,24 +58,24 @@ The timing views carry the derates only in their checks, so the block's own timi
      - Worst hold slack (ns)
    * - ric_timing_func_ss_100C_1v60.rpt
      - slow
-     - 0.576 (clk)
-     - 0.570 (clk)
+     - 0.626 (clk)
+     - 0.462 (clk)
    * - ric_timing_func_tt_025C_1v80.rpt
      - typical
-     - 3.099 (inputs)
-     - 0.278 (inputs)
+     - 3.126 (inputs)
+     - 0.248 (clk)
    * - ric_timing_func_ff_n40C_1v95.rpt
      - fast
-     - 3.866 (inputs)
-     - 0.136 (inputs)
+     - 3.922 (inputs)
+     - 0.123 (inputs)
    * - ric_timing_shift_ss_100C_1v60.rpt
      - slow
-     - 4.616 (inputs)
-     - 0.570 (clk)
+     - 5.009 (inputs)
+     - 0.462 (clk)
    * - ric_timing_shift_ff_n40C_1v95.rpt
      - fast
-     - 9.868 (inputs)
-     - 0.136 (inputs)
+     - 9.965 (inputs)
+     - 0.123 (inputs)
 
 No endpoint has negative slack in any report. Each report begins with the files it read and the count of drivers without parasitics, which are the outputs that drive nothing (the check of each SPEF finds every loaded net annotated). Its sections are headed by their names in brackets:
 
@@ -111,7 +111,7 @@ No endpoint has negative slack in any report. Each report begins with the files 
 
 In the shift mode test_mode bypasses the reset synchronizers, so the reset paths start at the ports and fall in the inputs group, and the asynchronous group is empty. A dash in the summary marks a group without paths of that check.
 
-The coder loop registers are range_q, state_q and lps_ranges of each lane's coder, which hold the range, the state of the current bin and the range_lps values looked up a cycle ahead. The first column takes every register path into them, and the second only those from the forwarding registers W and C (work_word and copy_word). At ss_100C_1v60 the loop has 1.123 ns of setup slack at worst (lane 1, from the coder's sequencing), and the paths from W and C 4.608 ns.
+The coder loop registers are range_q, state_q and lps_ranges of each lane's coder, which hold the range, the state of the current bin and the range_lps values looked up a cycle ahead. The first column takes every register path into them, and the second only those from the forwarding registers W and C (work_word and copy_word). At ss_100C_1v60 the loop has 1.026 ns of setup slack at worst (lane 3, from the coder's context register), and the paths from W and C 5.030 ns.
 
 .. list-table:: Clock insertion in the timing reports (ns)
    :header-rows: 1
@@ -122,27 +122,27 @@ The coder loop registers are range_q, state_q and lps_ranges of each lane's code
      - pclk, late
      - pclk, early
    * - ss_100C_1v60
-     - 2.984 to 3.417, skew 0.433
-     - 2.603 to 2.982, skew 0.379
-     - 0.940 to 0.954, skew 0.014
-     - 0.824 to 0.837, skew 0.012
+     - 3.043 to 3.429, skew 0.386
+     - 2.656 to 2.993, skew 0.337
+     - 0.935 to 0.945, skew 0.010
+     - 0.820 to 0.829, skew 0.009
    * - tt_025C_1v80
-     - 1.590 to 1.811, skew 0.221
-     - 1.438 to 1.639, skew 0.200
-     - 0.511 to 0.521, skew 0.009
-     - 0.463 to 0.471, skew 0.008
+     - 1.613 to 1.811, skew 0.198
+     - 1.459 to 1.638, skew 0.179
+     - 0.510 to 0.516, skew 0.006
+     - 0.461 to 0.467, skew 0.006
    * - ff_n40C_1v95
-     - 1.052 to 1.202, skew 0.150
-     - 0.914 to 1.044, skew 0.130
-     - 0.345 to 0.352, skew 0.007
-     - 0.302 to 0.307, skew 0.006
+     - 1.077 to 1.205, skew 0.129
+     - 0.936 to 1.047, skew 0.111
+     - 0.345 to 0.349, skew 0.004
+     - 0.301 to 0.305, skew 0.004
 
 A report session fails, and with it ``make handoff``, when a command fails or a section comes out empty. The check reads every report back, and fails on a missing or empty section, a summary line that it can't read, and a path section whose first path does not have the slack that the summary gives.
 
 Outline and pins
 ----------------
 
-The abstract and the GDS keep the layout's coordinates, in which the die runs from (0.12, 0.88) to (2812.32, 1764.40) um. The LEF's SIZE of 2812.32 by 1764.40 um therefore holds an empty strip 0.12 um wide on the west and 0.88 um high on the south. An instance placed at (x, y) has its die corner at (x + 0.12, y + 0.88), in the LEF and in the GDS alike.
+The outline is fixed: the die runs from (0, 0) to (2811.98, 1762.56) um, and the LEF's SIZE, its origin and the GDS's top cell all use these coordinates, so an instance placed at (x, y) has its die corner at (x, y). The core inside runs from (10.12, 10.88) to (2802.32, 1754.40) um. A later ECO or netlist keeps outline and pins where they are.
 
 Every layer from li1 to met5 is obstructed over the whole block, so the chip routes nothing across it. Signal pins sit at the die edge and are reached from outside.
 
@@ -156,34 +156,34 @@ Every layer from li1 to met5 is obstructed over the whole block, so the chip rou
    * - west
      - met3
      - clk, rst_n
-     - y 53.58, 56.98
+     - y 56.10, 59.50
    * - west
      - met3
      - dsp_data[63:0], dsp_last, dsp_ready, dsp_valid
-     - y 791.38 to 1015.78
+     - y 790.50 to 1014.90
    * - east
      - met3
      - mac_data[31:0], mac_last, mac_ready, mac_valid
-     - y 811.78 to 927.38
+     - y 810.90 to 926.50
    * - south
      - met2
      - pclk, presetn, paddr, penable, pprot, prdata, pready, psel, pslverr, pstrb, pwdata, pwrite, irq
-     - x 104.77 to 394.57
+     - x 104.65 to 394.45
    * - south
      - met2
      - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-     - x 433.21 to 487.95
+     - x 433.09 to 487.83
 
 Positions are pin centers, and bus bits run in order with bit 0 at the south end of a west or east group and at the west end of a south group. A met3 pin is 0.80 by 0.30 um and touches the west or east die edge, on a pitch of 3.40 um. A met2 pin is 0.14 by 0.485 um and touches the south edge, on a pitch of 3.22 um. Each pin carries the antenna areas of its net inside the block, for the chip's antenna check.
 
 Supply
 ------
 
-VDD and VSS are met5 straps 3.20 um wide that cross the whole block from west to east, 29 of each on a pitch of 60 um. VSS straps are centered at y = 25.88 + 60k um and VDD straps at y = 55.88 + 60k um, for k from 0 to 28. Each strap is one pin shape over its whole length. Inside, the met1 rails join met4 straps of 1.60 um on a 40 um pitch, which join the met5 straps, and the straps cross the SRAMs' met4 vccd1 and vssd1 pins.
+VDD and VSS are met5 straps 3.20 um wide that cross the whole block from west to east, 29 of each on a pitch of 60 um. VSS straps are centered at y = 25.88 + 60k um and VDD straps at y = 55.88 + 60k um, for k from 0 to 28. Each strap is a pin shape over its whole length, with a 1.60 um square shape at each end, where sign-off feeds it. Inside, the met1 rails join met4 straps of 1.60 um on a 40 um pitch, which join the met5 straps, and the straps cross the SRAMs' met4 vccd1 and vssd1 pins.
 
 The chip joins each strap at its west and east ends with met5 at the same height, since met5 is obstructed everywhere else.
 
-The static drop limit is 2% (36 mV of 1.8 V) on each rail, from the chip's supply to any cell of the block. Fed at the two ends of every strap, the block's own grid drops as follows at the typical corner, with every net at the default activity of 0.1 and each SRAM at 5 mW (139.8 mW, 78 mA in all):
+The static drop limit is 2% (36 mV of 1.8 V) on each rail, from the chip's supply to any cell of the block. Fed at the two ends of every strap, the block's own grid drops as follows at the typical corner, with every net at the default activity of 0.1 and each SRAM at 5 mW (139.2 mW, 77 mA in all):
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +192,13 @@ The static drop limit is 2% (36 mV of 1.8 V) on each rail, from the chip's suppl
      - Fed at strap ends
      - Fed over whole straps
    * - VDD
-     - 11.36 mV (0.63%)
+     - 11.81 mV (0.66%)
      - 2.47 mV (0.14%)
    * - VSS
-     - 11.21 mV (0.62%)
+     - 11.82 mV (0.66%)
      - 2.58 mV (0.14%)
 
-The block takes 0.7% of the limit. The chip's network must hold the strap ends within 1.3% (23 mV) of the supply on each rail while the block draws its full current. The block's own sign-off feeds the straps over their whole length, which reads lower.
+The block takes 0.7% of the limit. The chip's network must hold the strap ends within 1.3% (23 mV) of the supply on each rail while the block draws its full current. Sign-off feeds the same strap ends, with the power of its simulated workload (98.2 mW), and reads 0.35%.
 
 Clocks
 ------
@@ -221,7 +221,7 @@ Clocks
 
 clk and pclk are asynchronous. Every path between them passes a held bus or a synchronizer inside the block and is bounded to 12.5 ns, with no hold check.
 
-Insertion delay from the port, with the constraints' derates and a sky130_fd_sc_hd__buf_4 driving the port, on the final layout (clock tree run record):
+Insertion delay from the port, with the constraints' derates and a sky130_fd_sc_hd__buf_4 driving the port, on the final layout, from the project's clock report (run record Fixed outline at the origin):
 
 .. list-table::
    :header-rows: 1
@@ -234,29 +234,29 @@ Insertion delay from the port, with the constraints' derates and a sky130_fd_sc_
      - Skew (ns)
    * - clk
      - ss_100C_1v60, late arrivals
-     - 2.848
-     - 3.337
-     - 3.026
-     - 0.489
+     - 2.858
+     - 3.237
+     - 3.020
+     - 0.379
    * - clk
      - ff_n40C_1v95, early arrivals
-     - 0.892
-     - 1.041
+     - 0.903
+     - 1.004
      - 0.946
-     - 0.149
+     - 0.101
    * - pclk
      - ss_100C_1v60, late arrivals
-     - 0.918
-     - 0.931
-     - 0.924
-     - 0.013
+     - 0.902
+     - 0.912
+     - 0.906
+     - 0.009
 
-The timing views give the same trees as min_clock_tree_path and max_clock_tree_path arcs on the clock pins, without derates and without a driver. At zero input transition they are 2.65 to 3.05 ns (ss), 1.47 to 1.68 ns (tt) and 0.97 to 1.11 ns (ff) for clk, and 0.63 to 0.65, 0.36 to 0.37 and 0.25 to 0.26 ns for pclk. With ideal clocks at the chip, OpenSTA takes that tree as part of the block's clock and expects the clock pin to be reached earlier by it (the path shows a macro clock tree delay). With propagated clocks, every check counts from the clock pin as the chip's tree reaches it.
+The timing views give the same trees as min_clock_tree_path and max_clock_tree_path arcs on the clock pins, without derates and without a driver. At zero input transition they are 2.71 to 3.06 ns (ss), 1.49 to 1.68 ns (tt) and 1.00 to 1.12 ns (ff) for clk, and 0.63 to 0.64, 0.36 to 0.37 and 0.25 ns for pclk. With ideal clocks at the chip, OpenSTA takes that tree as part of the block's clock and expects the clock pin to be reached earlier by it (the path shows a macro clock tree delay). With propagated clocks, every check counts from the clock pin as the chip's tree reaches it.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's registers. The hand-off constraints name the register nearest that mean at all three corners as the reference pin of each port delay, and it lies within 1 ps of each corner's mean:
+The budgets count from the mean clock arrival at the block's registers. The hand-off constraints name, as the reference pin of each port delay, the register that sign-off's helper finds nearest that mean over the three corners. Its arrival in the hand-off timing is:
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +267,15 @@ The budgets count from the mean clock arrival at the block's registers. The hand
      - tt (ns)
      - ff (ns)
    * - clk
-     - g_lane[3].u_lane.u_predict.entries[3][5]$_DFFE_PP_/CLK
-     - 2.937
-     - 1.585
-     - 1.038
+     - g_lane[2].u_lane.u_coder.context_valid[237]$_DFFE_PP0P_/CLK
+     - 2.968
+     - 1.601
+     - 1.048
    * - pclk
-     - u_cdc.status_packets[18]$_DFFE_PP0P_/CLK
-     - 0.888
-     - 0.492
-     - 0.327
+     - u_cdc.bus_enable$_DFFE_PP_/CLK
+     - 0.881
+     - 0.488
+     - 0.325
 
 .. list-table:: Functional mode
    :header-rows: 1

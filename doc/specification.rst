@@ -571,4 +571,26 @@ Setup is closed at ss_100C_1v60 with 5% OCV and a further 4% late aging derate o
 
 The coder loop is the critical path. At the slow corner a sky130_fd_sc_hd__sdfxtp_1 has about 0.83 ns of clock-to-output and up to 0.63 ns of setup for falling data. The raw logic budget is therefore (12.5 - 0.375 - 0.90 - 0.63 - 0.06) / 1.09 = 9.6 ns, the 0.06 ns being the derate on the leaf clock. Forwarding from the write register at port 0, round the macro, would cost 1.3 to 1.6 ns of it, which is why the coder keeps W and C in registers beside its loop.
 
+In the layout the coder loop is not the path that limits the period. The limits are these, at ss_100C_1v60 with every derate, in the hand-off timing report of the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack (ns)
+   * - input stage output register (out_b) to the predictor's gradient registers of lanes 1 and 3
+     - 0.63
+   * - mac_ready, 6.8 ns after the clock, to the packetizer's output registers
+     - 0.86
+   * - coder loop, into range_q, state_q and lps_ranges, by lane
+     - 1.03 to 1.60
+   * - forwarding registers W and C into the coder loop
+     - 5.03
+   * - output registers to the MAC ports
+     - 3.46
+   * - pclk registers
+     - 19.6
+
+The gradient path spends about 9.7 ns between the two registers, mostly in a chain of a dozen full adders that forms the gradients from the broadcast neighborhood, so its slack follows the cells more than the distance to the lane. The worst coder loop path runs from the coder's context register into the range_lps lookup of lane 3. Sign-off's own extraction reads the gradient path 0.17 ns better (0.80 ns). Hold is closest at ff_n40C_1v95, 0.12 ns on the input ports.
+
 .. include:: prob_tables.rst

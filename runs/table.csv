@@ -15,3 +15,5 @@ signoff_first,signoff,0.898,0.000,0.131,0,0,4868257,full: record missing,signoff
 signoff_clean_fb00c61,signoff,0.747,0.000,0.130,0,0,4868257,full: PASS,signoff_clean.rst
 clock_spacing_eco,final,0.504,0.000,0.127,0,0,,pass (partial),clock_spacing_eco.rst
 signoff_clean_db81c84,signoff,0.746,0.000,0.130,0,0,4868257,full: PASS,signoff_clean.rst
+outline_fixed_trial,signoff,0.798,0.000,0.119,0,0,4868257,partial: 20 passed (bench checks not built),outline_fixed.rst
+signoff_577be7e,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS,outline_fixed.rst
