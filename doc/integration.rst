@@ -383,7 +383,7 @@ What the views leave out
 - The setup and hold arcs carry the block's derates. The clock tree and clock-to-output arcs carry none, and take the chip's cell derates on the ric instance. No check derate should be put on it.
 - write_timing_model leaves out exceptions given with -through or -to, so the crossings' bounds and the functional bound on scan_out are timed there as ordinary paths, and the views can be tighter than the constraints.
 - The shift mode has no timing view, and the views hold no power or leakage data.
-- The parasitics come from the layout tool's extraction. OpenROAD's extraction with the same rules puts the clk reference register 0.09 ns earlier at ss_100C_1v60 and reads 0.17 ns more setup slack. The timing reports take the hand-off SPEF too. With OpenROAD's extraction the same report script reads 0.745 ns of setup slack at ss_100C_1v60 and clk late arrivals of 2.848 to 3.337 ns, as in the Clocks section above.
+- The parasitics come from the layout tool's extraction, and the timing reports take the hand-off SPEF too. Sign-off extracts the same layout with OpenROAD and the same rules. It puts the mean clk arrival about 0.1 ns earlier at ss_100C_1v60 (2.862 ns, against 2.968 ns at the reference register here) and reads 0.798 ns of setup slack, 0.17 ns more than the report. The project's clock report, on that extraction, gives the clk late arrivals of the Clocks section above.
 - Every slack and arrival in the timing reports that passes through an SRAM, its clock pins among the clock sinks included, comes from the typical view under the SRAM derates, so it is an estimate.
 - The timing reports show the three worst paths of each group and check, and the totals of the endpoints below zero. They hold no slew, capacitance or fanout checks, no pulse width checks and no crosstalk, and their derates are flat. The typical corner has a report of the functional mode only, and the shift mode is reported at ss_100C_1v60 and ff_n40C_1v95.
 - The timing reports count the port budgets from the reference registers of the hand-off constraints, where sign-off takes the mean clock arrival of each corner, so their port slacks can differ from sign-off's by the distance between the two.
