@@ -417,7 +417,7 @@ Units are joined by valid and ready handshakes: a transfer happens on a rising c
      - the segment is complete and every word of it has been written
    * - close_words
      - 8
-     - segment length in words
+     - words taken since the lane's last close: the index of the word offered during a write, and the segment length during a close
 
 The packetizer keeps, for each lane, the buffer that its segment goes to, and holds write_ready low while that buffer is still being sent. The lane thus needs no notion of buffers.
 

@@ -157,6 +157,8 @@ module ric_packetizer_tb;
   endfunction
 
   // behavioural lanes
+  // close_words counts the words taken since the last close, as the packer drives it, because the
+  // packetizer checks every write against it.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        valid = 1'b0;
     logic [6:0]  index = '0;
@@ -178,6 +180,7 @@ module ric_packetizer_tb;
           repeat ($urandom_range(0, 3) == 0 ? $urandom_range(1, 6) : 0) @(negedge clk);
           valid = 1'b1;
           index = 7'(word);
+          words = 8'(word);
           data = segment_data[firing][lane][word];
           #1;
           while (!write_ready[lane]) begin
@@ -199,6 +202,7 @@ module ric_packetizer_tb;
         end
         @(negedge clk);
         close = 1'b0;
+        words = '0;
       end
       lanes_done[lane] = 1;
     end
