@@ -50,9 +50,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. It takes about ten minutes.
 
-`make gds` builds the layout to GDS in `build/ric/` in about five minutes. `make signoff` builds it and runs the sign-off command and the project's own checks (about 40 minutes). `make handoff` writes the views for chip integration (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and reads each one back.
+`make gds` builds the layout to GDS in `build/ric/` in about three minutes. `make signoff` builds it and runs the sign-off command and the project's own checks (about 35 minutes); `make signoff SIGNOFF_FLAGS=--release` holds it to the release bars. `make handoff` writes the views for chip integration (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and reads each one back.
 
-Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, KLayout and Python 3. `build/` is a scratch folder and is never committed.
+Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, KLayout, ImageMagick for the routed picture, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check compares `signoff/ric.limits.toml` with the team's locked copy of the limits, which must stand beside the checkout, and fails without it. `build/` is a scratch folder and is never committed.
 
 ## Documents
 
