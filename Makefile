@@ -325,7 +325,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_TIMING := func/ss_100C_1v60 func/tt_025C_1v80 func/ff_n40C_1v95 shift/ss_100C_1v60 shift/ff_n40C_1v95
 HANDOFF_SCRIPTS := flow/handoff_setup.tcl flow/handoff_views.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl flow/handoff_ir.tcl flow/handoff_timing.tcl
-HANDOFF_CHECKS := flow/handoff_check.tcl flow/handoff_check_macro.tcl flow/handoff_check_timing.tcl
+HANDOFF_CHECKS := flow/handoff_check.tcl flow/handoff_check_macro.tcl flow/handoff_check_timing.tcl flow/handoff_check_gds.py
 handoff_steps = $(call layout_command,flow/handoff_views.tcl) \
 	&& for mode in func shift; do HANDOFF_MODE=$$mode $(call layout_command,flow/handoff_sdc.tcl) || exit 1; done \
 	&& for corner in $(HANDOFF_CORNERS); do HANDOFF_CORNER=$$corner $(call layout_command,flow/handoff_model.tcl) || exit 1; done \
@@ -335,12 +335,14 @@ handoff_steps = $(call layout_command,flow/handoff_views.tcl) \
 handoff_check = BUILD_DIR=$(BUILD_DIR) MACRO_VIEWS=$(MACRO_VIEWS) openroad -no_init -exit
 .PHONY: handoff test-handoff-check
 
-$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds))
+$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/report_clock_layers.tcl flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds))
 $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
 	@rm -rf $(HANDOFF_DIR) $(BUILD_DIR)/handoff_work
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/ric.gds
 	$(call timed,handoff,( $(handoff_steps) ))
+	@$(MAKE) --no-print-directory report-clock-layers
+	@cp $(BUILD_DIR)/reports/clock_layers.rpt $(HANDOFF_DIR)/ric_clock_layers.rpt
 	@cd $(HANDOFF_DIR) && sha256sum ric.* ric_* > SHA256SUMS
 
 # The netlist sessions take the functional mode at every corner, and the shift mode on the power-aware
@@ -355,15 +357,14 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	$(call handoff_check_run,tt_025C_1v80_shift,HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=shift HANDOFF_NETLIST=ric_pg.v,flow/handoff_check.tcl) \
 	$(call handoff_check_run,macro,,flow/handoff_check_macro.tcl) \
 	$(call handoff_check_run,timing,HANDOFF_TIMING="$(HANDOFF_TIMING)",flow/handoff_check_timing.tcl) \
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/handoff_check_gds.py > $(LOG_DIR)/handoff_check_gds.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-# The clock layer report goes with the views: every clock net above the leaves, its layers and widths.
 handoff: $(BUILD_DIR)/reports/handoff_check.rpt
-	@$(MAKE) --no-print-directory report-clock-layers
-	@cp $(BUILD_DIR)/reports/clock_layers.rpt $(HANDOFF_DIR)/ric_clock_layers.rpt
 
-# The check must reject a SPEF without the net of one port, an abstract without one pin, and a timing
-# report with one section emptied and another dropped.
+# The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
+# report with one section emptied and another dropped, and a GDS without the label of one pin.
 test-handoff-check: $(HANDOFF_DIR)/SHA256SUMS
 	@mkdir -p $(LOG_DIR)
 	@CHECK_EDIT=tests/cases/handoff_spef_without_net.tcl HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=func \
@@ -385,6 +386,13 @@ test-handoff-check: $(HANDOFF_DIR)/SHA256SUMS
 		&& grep -q "^FAIL timing func ss_100C_1v60: section coder loop is missing" $(LOG_DIR)/check_timing_without_section.log; then \
 		echo "the hand-off check rejects a timing report with an empty and a missing section"; \
 	else echo "the hand-off check missed an empty or missing section of a timing report"; exit 1; fi
+	@$(PYTHON_EXE) tests/cases/handoff_gds_without_label.py $(HANDOFF_DIR)/ric.gds $(BUILD_DIR)/handoff_work/without_label.gds
+	@HANDOFF_GDS=$(BUILD_DIR)/handoff_work/without_label.gds BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/handoff_check_gds.py \
+		> $(LOG_DIR)/check_gds_without_label.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(LOG_DIR)/check_gds_without_label.log; \
+	if test $$status -ne 0 && grep -q "^FAIL gds labels: .* missing irq," $(LOG_DIR)/check_gds_without_label.log; then \
+		echo "the hand-off check rejects a GDS without a pin label"; \
+	else echo "the hand-off check missed a GDS without a pin label"; exit 1; fi
 
 # clock reports
 # Both read the final DEF in OpenROAD. The clock report times every sink of each clock at the slow

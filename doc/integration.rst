@@ -6,7 +6,7 @@ Raker-RIC integration
 Views
 -----
 
-``make handoff`` writes the views and the timing reports from the final layout into ``build/ric/handoff/``, then reads every one of them back in OpenROAD and keeps its verdicts in ``build/ric/reports/handoff_check.rpt``. ``SHA256SUMS`` in the same folder lists the digest of each view and report. ``make test-handoff-check`` shows the check failing on a SPEF without one net, on an abstract without one pin, and on a timing report with one section emptied and another dropped.
+``make handoff`` writes the views and the timing reports from the final layout into ``build/ric/handoff/``, then reads every one of them back in OpenROAD and keeps its verdicts in ``build/ric/reports/handoff_check.rpt``. ``SHA256SUMS`` in the same folder lists the digest of each view and report. The GDS is read back with KLayout: one top cell ric whose shapes span exactly the abstract's outline, as many placed cells and macros as the final DEF, and a label on its layer for every pin of the abstract. ``make test-handoff-check`` shows the check failing on a SPEF without one net, on an abstract without one pin, on a timing report with one section emptied and another dropped, and on a GDS without the label of one pin.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Views
      - timing of the final layout with its parasitics and the derates, described below
      - OpenROAD's timer, one mode and corner a session
    * - ric_clock_layers.rpt
-     - every clock net above the leaf buffers with its routed layers, lengths and narrowest widths, and the spacing check (not in SHA256SUMS)
+     - every clock net above the leaf buffers with its routed layers, lengths and narrowest widths, and the spacing check
      - the project's clock layer report
 
 The netlists, SPEF and constraints name the same instances as the layout. The timing model takes the functional constraints without their driving cells, which write_timing_model would count into every arc of the clock ports.
