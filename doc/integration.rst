@@ -1,7 +1,7 @@
 Raker-RIC integration
 =====================
 
-``ric`` is delivered to the chip as a hardened block of 2811.98 by 1762.56 um on sky130hd, with its seven SRAM macros inside. Its signals use met1 to met4, its supply grid met4 and met5, and its supply pins are the met5 straps. The ports and their behaviour are given in the interface document (Raker-RIC interface), and the clock tree, power grid and timing budgets in the specification (Raker-RIC specification, Clock tree, Power and Timing).
+``ric`` is delivered to the chip as a hardened block of 2811.98 by 1762.56 um on sky130hd, with its seven SRAM macros inside. These notes describe release 1.0, commit bc5ce9e, whose views were written and read back from a clean checkout (run record Release 1.0). Every figure below comes from that layout. Its signals use met1 to met4, its supply grid met4 and met5, and its supply pins are the met5 straps. The ports and their behaviour are given in the interface document (Raker-RIC interface), and the clock tree, power grid and timing budgets in the specification (Raker-RIC specification, Clock tree, Power and Timing).
 
 Views
 -----

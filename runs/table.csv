@@ -17,3 +17,6 @@ clock_spacing_eco,final,0.504,0.000,0.127,0,0,,pass (partial),clock_spacing_eco.
 signoff_clean_db81c84,signoff,0.746,0.000,0.130,0,0,4868257,full: PASS,signoff_clean.rst
 outline_fixed_trial,signoff,0.798,0.000,0.119,0,0,4868257,partial: 20 passed (bench checks not built),outline_fixed.rst
 signoff_577be7e,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS,outline_fixed.rst
+release_attempt_013e6c6,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--release); CI failed on the commit,release_1_0.rst
+release_attempt_bc5ce9e,signoff,,,,,,,ERROR: files written by a stopped run,release_1_0.rst
+release_1_0,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--release),release_1_0.rst

@@ -4,11 +4,15 @@ Raker-RIC is the lossless range-image compressor of an automotive lidar sensor c
 
 ![routed layout](doc/img/routed.png)
 
-The final layout of commit `577be7e`, after the clock spacing ECO stage (`make picture-routed`).
+The final layout of release 1.0, after the clock spacing ECO stage (`make picture-routed`).
+
+## Release 1.0
+
+Release 1.0 is commit `bc5ce9e`: the signed-off layout of the RTL frozen at `8f77f61`, in the outline fixed at RTL freeze, with the views for chip integration. In a fresh clone of that commit, beside the locked limits and with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` with nothing open, every project check passed, and `make handoff` wrote every view and read each one back. `.ci/run` passed in another fresh clone (of `fc0ea17`, which differs from the release only in the hand-off's GDS read-back, outside CI). The run, the digests of the views and what it did not check are in the run record Release 1.0 (`runs/release_1_0.rst`), and the integration notes describe the views.
 
 ## Targets and results
 
-The figures come from `make signoff` in a clean checkout of commit `577be7e` (RTL frozen at `8f77f61`), recorded in the run record Fixed outline at the origin (`runs/outline_fixed.rst`). Sign-off timing is at ss_100C_1v60 with 5% OCV and the 4% aging derate for setup, and at every corner for hold, with the SRAMs' typical-only view derated by 10% (their figures are estimates).
+The figures come from the release run of `bc5ce9e`. They equal those of the sign-off run of `577be7e` that moved the outline (run record Fixed outline at the origin). Sign-off timing is at ss_100C_1v60 with 5% OCV and the 4% aging derate for setup, and at every corner for hold, with the SRAMs' typical-only view derated by 10% (their figures are estimates).
 
 | Target | Limit | Result | State |
 |---|---|---|---|
@@ -30,7 +34,7 @@ The figures come from `make signoff` in a clean checkout of commit `577be7e` (RT
 | Mutants, all and control | 26/30, 14/20 | 29/30, 18/20, survivors answered by own checks | met |
 | Placed cells | at most 66,000 (about 33,000 estimated) | 32,331 | met |
 
-The sign-off command gave `SIGNOFF PASS` on that layout (29 checks passed, none open, and the record written), and the project's own checks passed on it. The block is signed off. The size estimate is about 33,000 placed cells, the count of four lanes in the sign-off run of `db81c84`, which replaced the first estimate of about 37,000 made before trial synthesis (specification, Floorplan).
+The sign-off command gave `SIGNOFF PASS` on that layout (30 checks passed, none open, the record within its tolerance), and the project's own checks passed on it. The block is signed off. The size estimate is about 33,000 placed cells, the count of four lanes in the sign-off run of `db81c84`, which replaced the first estimate of about 37,000 made before trial synthesis (specification, Floorplan).
 
 Sign-off's mutants check lists three survivors, which its bench cannot catch because it may only use the ports. The project answers them beside it: the clock gate rule runs (`make check-gates`) catch a lane's gate held open (14), and proofs show that 90 and 108 change neither the lane's gate enable nor any port of the packer (`make check-lane-gate`, `make check-packer-queue`).
 
@@ -38,7 +42,9 @@ The design is one flat level, so the check of flat timing across a hierarchy doe
 
 ## State
 
-Closed: the specification, the reference model, the RTL (frozen), the top-level testbench with its ten runs, the layout to GDS in both modes and all three corners with an ECO stage for the clock spacing, the hand-off views, every sign-off check and every target above.
+Closed: the specification, the reference model, the RTL (frozen), the top-level testbench with its ten runs, the layout to GDS in the fixed outline in both modes and all three corners with an ECO stage for the clock spacing, the hand-off views with the timing reports under the derates, every sign-off check and every target above, and release 1.0.
+
+Open: nothing is pending. Sign-off's mutants check passes with three survivors that only the project's own checks answer (below the table).
 
 Left out by the checks, as each run record says: the SRAMs' timing, power and drop rest on a typical-only view and are estimates; density rules and metal fill; scan capture, which no equivalence proof covers; and the double spacing of the clock nets, which only the project's own report measures.
 
