@@ -20,3 +20,4 @@ signoff_577be7e,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS,outline_fixed.r
 release_attempt_013e6c6,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--release); CI failed on the commit,release_1_0.rst
 release_attempt_bc5ce9e,signoff,,,,,,,ERROR: files written by a stopped run,release_1_0.rst
 release_1_0,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--release),release_1_0.rst
+mutant_survivors,rtl,,,,,,,not a layout run,mutant_survivors.rst
