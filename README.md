@@ -36,7 +36,7 @@ The figures come from the release run of `bc5ce9e`. They equal those of the sign
 
 The sign-off command gave `SIGNOFF PASS` on that layout (30 checks passed, none open, the record within its tolerance), and the project's own checks passed on it. The block is signed off. The size estimate is about 33,000 placed cells, the count of four lanes in the sign-off run of `db81c84`, which replaced the first estimate of about 37,000 made before trial synthesis (specification, Floorplan).
 
-Sign-off's mutants check lists three survivors, which its bench cannot catch because it may only use the ports. The project answers them beside it: the clock gate rule runs (`make check-gates`) catch a lane's gate held open (14), and proofs show that 90 and 108 change neither the lane's gate enable nor any port of the packer (`make check-lane-gate`, `make check-packer-queue`).
+Sign-off's mutants check lists three survivors, which its bench cannot catch because it may only use the ports. The project answers them beside it: the clock gate rule runs (`make check-gates`) catch a lane's gate held open (14), and proofs show that 90 and 108 change neither the lane's gate enable nor any port of the packer (`make check-lane-gate`, `make check-packer-queue`). The run record Answers to the mutant survivors gives each answer with its bad input and what it assumes.
 
 The design is one flat level, so the check of flat timing across a hierarchy does not apply.
 
