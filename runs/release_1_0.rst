@@ -23,7 +23,7 @@ clock gate rules, and the lane gate and packer queue proofs. ``make handoff`` wr
 read each one back, and ``make test-handoff-check`` saw the read-back reject its four bad inputs.
 The list of results is in ``runs/excerpts/release_1_0.txt``.
 
-``.ci/run`` passed in another fresh clone of fc0ea17 with an empty HOME: 7 steps passed and 0 failed, in 14 minutes. The release commit adds only the GDS read-back of the hand-off and its bad input, which CI does not run.
+``.ci/run`` passed in another fresh clone of fc0ea17 with an empty HOME: 7 steps passed and 0 failed, in 14 minutes. The release commit adds only the GDS read-back of the hand-off and its bad input, which CI does not run. It passed again in a fresh clone of 4a899ff, the commit that added this record to the release: 7 steps passed and 0 failed, in 13.5 minutes.
 
 Two earlier attempts did not make the release. The first, at commit 013e6c6, passed the same
 release run, but CI then failed on that commit: the packetizer's unit test drove close_words in a

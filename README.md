@@ -8,7 +8,7 @@ The final layout of release 1.0, after the clock spacing ECO stage (`make pictur
 
 ## Release 1.0
 
-Release 1.0 is commit `bc5ce9e`: the signed-off layout of the RTL frozen at `8f77f61`, in the outline fixed at RTL freeze, with the views for chip integration. In a fresh clone of that commit, beside the locked limits and with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` with nothing open, every project check passed, and `make handoff` wrote every view and read each one back. `.ci/run` passed in another fresh clone (of `fc0ea17`, which differs from the release only in the hand-off's GDS read-back, outside CI). The run, the digests of the views and what it did not check are in the run record Release 1.0 (`runs/release_1_0.rst`), and the integration notes describe the views.
+Release 1.0 is commit `bc5ce9e`: the signed-off layout of the RTL frozen at `8f77f61`, in the outline fixed at RTL freeze, with the views for chip integration. In a fresh clone of that commit, beside the locked limits and with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` with nothing open, every project check passed, and `make handoff` wrote every view and read each one back. `.ci/run` passed in another fresh clone, of `4a899ff`, which adds the release record to it. The run, the digests of the views and what it did not check are in the run record Release 1.0 (`runs/release_1_0.rst`), and the integration notes describe the views.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. It takes about ten minutes.
+It checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. It takes about fourteen minutes.
 
 `make gds` builds the layout to GDS in `build/ric/` in about three minutes. `make signoff` builds it and runs the sign-off command and the project's own checks (about 35 minutes); `make signoff SIGNOFF_FLAGS=--release` holds it to the release bars. `make handoff` writes the views for chip integration (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and reads each one back.
 
