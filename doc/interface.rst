@@ -156,8 +156,8 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
    * - 0x000
      - ID
      - RO
-     - 0x52494301
-     - identification
+     - 0x52494302
+     - identification: 0x52494301 in release 1.0, 0x52494302 in release 1.1
    * - 0x004
      - CTRL
      - RW
@@ -192,14 +192,28 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
      - INT_STATUS
      - RW1C
      - 0
-     - bit 0 PACKET: PACKETS changed; bit 1 FRAMING: FRAMING changed
+     - bit 0 PACKET: PACKETS passed a multiple of 2^SHIFT; bit 1 FRAMING: FRAMING changed
    * - 0x024
      - INT_ENABLE
      - RW
      - 0
      - bits 1:0 enable the causes of INT_STATUS
+   * - 0x028
+     - INT_RATE
+     - RW
+     - 0
+     - bits 3:0 SHIFT: INT_STATUS.PACKET is set once every 2^SHIFT packets (release 1.1 only)
+
+Release 1.1 differs from release 1.0 only in the ID value and the INT_RATE register. In release 1.0 the offset 0x028 is not listed, so an access to it completes with pslverr high, and INT_STATUS.PACKET behaves as in release 1.1 with SHIFT at 0.
 
 irq is high while any bit of INT_STATUS is set together with its INT_ENABLE bit. It comes from a register. PACKETS and FRAMING are copies of the core's counters, brought over by status transfers. They wrap and are cleared only by rst_n (a transfer after presetn brings the core's current values). Reading them in the cycle of an update returns either the old or the new value.
+
+Packet interrupt rate
+---------------------
+
+Each status transfer brings the core's packet count and a flag that says whether the count changed since the previous transfer. A transfer whose flag is set sets INT_STATUS.PACKET if some bit of PACKETS at or above bit SHIFT differs between the value before the transfer and the value that it brings. In other words, PACKET is set by the transfer that takes PACKETS across a multiple of 2^SHIFT, counting the wrap from 0xFFFFFFFF to 0 as such a crossing. A transfer whose flag is low updates PACKETS and sets nothing.
+
+With SHIFT at 0 every transfer that brings a new count sets PACKET, which is the behaviour of release 1.0. With SHIFT at 1 PACKET is set when PACKETS reaches an even value, and with SHIFT at 15 when it reaches a multiple of 32,768. A transfer that brings several packets sets PACKET once if any multiple of 2^SHIFT lies in the step, so no multiple is missed. The SHIFT value used is the one held in the pclk cycle in which the transfer is captured.
 
 Configuration transfers
 -----------------------
@@ -221,7 +235,19 @@ Requests that meet
    * - Configuration transfer arriving in the middle of a firing
      - applied at the next firing boundary; the current firing is coded with the old configuration
    * - rst_n while a configuration transfer is in flight
-     - the transfer completes or is dropped; the copy after release brings the current values
+     - the transfer completes or is dropped; the copy after release brings the current values. If the core takes the waiting transfer before its first status transfer, that status transfer brings PACKETS = 0 with its flag set, so INT_STATUS.PACKET is set once if the count before the reset had a bit at or above SHIFT, and PACKETS reads 0
+   * - Write to INT_RATE in the pclk cycle in which a status transfer is captured
+     - the transfer is judged with the SHIFT held before the write; the written SHIFT applies from the next transfer
+   * - Write of one to INT_STATUS.PACKET in the pclk cycle in which a status transfer is captured
+     - if the transfer sets PACKET under the rule above, the set wins and the bit stays 1; otherwise the bit is cleared
+   * - Write to INT_RATE while packets flow
+     - the next multiple of the new 2^SHIFT that PACKETS passes sets PACKET, so the first interval after the write is 1 to 2^SHIFT packets; the intervals after it are exactly 2^SHIFT packets
+   * - A status transfer that brings more than one packet
+     - PACKET is set once if any multiple of 2^SHIFT lies in the step from the old PACKETS to the new one, and PACKETS reads the new count
+   * - rst_n alone while packets flow
+     - the core clears its counters; the status transfers until the configuration copy has been applied carry no flag, so PACKETS falls to 0 without setting PACKET (but see the row for a transfer in flight above); SHIFT and INT_STATUS keep their values
+   * - presetn alone while packets flow
+     - SHIFT, INT_STATUS, INT_ENABLE and PACKETS return to 0; the next transfer with its flag set brings the core's current count and sets PACKET by the rule with SHIFT at 0, unless INT_RATE has been written since
    * - presetn while a configuration transfer is in flight
      - the core receives either the old transfer's values whole or none; the reset values follow
    * - dsp_last early, late or missing
@@ -236,4 +262,4 @@ Reset and start-up
 
 After rst_n is released the core asks the pclk side for its configuration. dsp_ready and mac_valid stay low until the copy has been applied. The first word on the MAC stream is then the end marker 0x5249FFFF, and the first packet is a restart packet with firing sequence number 0. If presetn is held while rst_n is released, the copy is sent once presetn has been released.
 
-In the first cycle after rst_n is released, dsp_ready is low and a beat offered is not taken. In the first pclk cycle after presetn is released, pready is still low, so the first APB access completes at the earliest two pclk cycles after release.
+In the first cycle after rst_n is released, dsp_ready is low and a beat offered is not taken. In the first pclk cycle after presetn is released, pready is still low, so the first APB access completes at the earliest two pclk cycles after release. An access to INT_RATE in that first cycle after presetn completes like any other access once pready is high, and a write to it in the first clk cycle after rst_n is released is taken, since pclk registers are not reset by rst_n.
