@@ -532,3 +532,74 @@ $(ECO_TREE)/applied: $(HASH_DIR)/eco_tree
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	@touch $@
 eco-tree: $(ECO_TREE)/applied
+
+# ECO stages
+# The patched RTL is synthesized as release 1.0 was. The changed registers' cones are then copied
+# into release 1.0's final database, room is made for them, they are placed and joined to the scan
+# chain and clock tree, and the touched nets are routed again. Release 1.0's clock spacing and
+# finish stages follow unchanged, in the ECO's own build folder, and each stage saves a database.
+ECO_BUILD := build/ric_eco
+ECO_RTL := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_SCOPE := u_regs. u_cdc.
+ECO_COMMON := flow/config.tcl flow/eco_config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+ECO_START := $(BUILD_DIR)/final.odb
+eco_layout = mkdir -p $(ECO_BUILD)/logs && ECO_START=$(ECO_START) $(call layout_command,$(1))
+.PHONY: eco-synth eco-patch eco-place eco-route eco-final eco-gds
+$(ECO_BUILD)/synth.v: private BUILD_DIR := $(ECO_BUILD)
+$(ECO_BUILD)/synth.v: private RTL_FILES := $(ECO_RTL)
+$(ECO_BUILD)/%.odb: private BUILD_DIR := $(ECO_BUILD)
+
+$(eval $(call content_hash,eco_synth,$(SYNTH_INPUTS) $(ECO_TREE)/applied $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
+$(ECO_BUILD)/synth.v: $(HASH_DIR)/eco_synth
+	@mkdir -p $(ECO_BUILD)
+	$(call timed,eco_synth,$(synth_command))
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(eval $(call content_hash,eco_cones,flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.def))
+$(ECO_BUILD)/cones.tcl: $(HASH_DIR)/eco_cones
+	python3 flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.def $@ \
+		--lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		$(addprefix --scope ,$(ECO_SCOPE))
+
+$(eval $(call content_hash,eco_patch,flow/eco_patch.tcl $(ECO_COMMON) $(ECO_BUILD)/cones.tcl $(BUILD_DIR)/final.odb))
+$(ECO_BUILD)/patched.odb: $(HASH_DIR)/eco_patch
+	$(call timed,eco_patch,$(call eco_layout,flow/eco_patch.tcl))
+eco-patch: $(ECO_BUILD)/patched.odb
+
+$(eval $(call content_hash,eco_room,flow/eco_room.tcl $(ECO_COMMON) $(ECO_BUILD)/patched.odb))
+$(ECO_BUILD)/room.odb: $(HASH_DIR)/eco_room
+	$(call timed,eco_room,$(call eco_layout,flow/eco_room.tcl))
+
+$(eval $(call content_hash,eco_place,flow/eco_place.tcl $(ECO_COMMON) $(ECO_BUILD)/room.odb))
+$(ECO_BUILD)/eco_placed.odb: $(HASH_DIR)/eco_place
+	$(call timed,eco_place,$(call eco_layout,flow/eco_place.tcl))
+
+$(eval $(call content_hash,eco_scan,flow/eco_scan.tcl $(ECO_COMMON) $(ECO_BUILD)/cones.tcl $(ECO_BUILD)/eco_placed.odb))
+$(ECO_BUILD)/joined.odb: $(HASH_DIR)/eco_scan
+	$(call timed,eco_scan,$(call eco_layout,flow/eco_scan.tcl))
+eco-place: $(ECO_BUILD)/joined.odb
+
+$(eval $(call content_hash,eco_route,flow/eco_route.tcl $(ECO_COMMON) $(ECO_BUILD)/cones.tcl $(ECO_BUILD)/joined.odb))
+$(ECO_BUILD)/eco_routed.odb: $(HASH_DIR)/eco_route
+	$(call timed,eco_route,$(call eco_layout,flow/eco_route.tcl))
+eco-route: $(ECO_BUILD)/eco_routed.odb
+
+$(eval $(call content_hash,eco_antennas,flow/eco_antennas.tcl $(ECO_COMMON) $(ECO_BUILD)/eco_routed.odb))
+$(ECO_BUILD)/balanced.odb: $(HASH_DIR)/eco_antennas
+	$(call timed,eco_antennas,$(call eco_layout,flow/eco_antennas.tcl))
+
+# release 1.0's clock spacing and finish stages, unchanged
+$(eval $(call content_hash,eco_spacing,flow/eco.tcl flow/report_clock_layers.tcl $(ECO_COMMON) $(ECO_BUILD)/balanced.odb))
+$(ECO_BUILD)/eco.odb: $(HASH_DIR)/eco_spacing
+	$(call timed,eco_spacing,$(call eco_layout,flow/eco.tcl))
+
+$(eval $(call content_hash,eco_final,flow/finish.tcl $(ECO_COMMON) $(ECO_BUILD)/eco.odb))
+$(ECO_BUILD)/final.odb: $(HASH_DIR)/eco_final
+	$(call timed,eco_final,$(call eco_layout,flow/finish.tcl))
+eco-final: $(ECO_BUILD)/final.odb
+
+$(eval $(call content_hash,eco_gds,flow/gds.py $(ECO_BUILD)/final.odb))
+$(ECO_BUILD)/final.gds: $(HASH_DIR)/eco_gds
+	$(call timed,eco_gds,BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
+eco-gds: $(ECO_BUILD)/final.gds

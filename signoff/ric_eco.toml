@@ -72,3 +72,8 @@ reason = "the APB reset is asserted at any time and released through its own syn
 scheme = "qualified"
 from = ["u_cdc.bus_enable", "u_cdc.bus_interval", "u_cdc.bus_copy", "u_cdc.bus_packets", "u_cdc.bus_framing", "u_cdc.bus_packets_changed", "u_cdc.bus_framing_changed"]
 reason = "held buses, captured only once the synchronized request shows that they are stable"
+
+# ECO
+[frozen]
+start = "build/ric/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
