@@ -8,8 +8,8 @@ module xprop_tb;
   localparam int RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 400;
   localparam int ERROR_LIMIT = 20;
-  localparam logic [11:0] REGISTERS [10] = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014,
-                                             12'h018, 12'h020, 12'h024, 12'h01c};
+  localparam logic [11:0] REGISTERS [11] = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014,
+                                             12'h018, 12'h020, 12'h024, 12'h028, 12'h01c};
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
