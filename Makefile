@@ -536,8 +536,9 @@ eco-tree: $(ECO_TREE)/applied
 # ECO stages
 # The patched RTL is synthesized as release 1.0 was. The changed registers' cones are then copied
 # into release 1.0's final database, room is made for them, they are placed and joined to the scan
-# chain and clock tree, and the touched nets are routed again. Release 1.0's clock spacing and
-# finish stages follow unchanged, in the ECO's own build folder, and each stage saves a database.
+# chain and clock tree, the touched nets are routed again and the new nets are repaired on their
+# extracted routes. Release 1.0's clock spacing and finish stages follow unchanged, in the ECO's own
+# build folder, and each stage saves a database.
 ECO_BUILD := build/ric_eco
 ECO_RTL := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 ECO_SCOPE := u_regs. u_cdc.
@@ -580,12 +581,16 @@ $(ECO_BUILD)/joined.odb: $(HASH_DIR)/eco_scan
 	$(call timed,eco_scan,$(call eco_layout,flow/eco_scan.tcl))
 eco-place: $(ECO_BUILD)/joined.odb
 
-$(eval $(call content_hash,eco_route,flow/eco_route.tcl $(ECO_COMMON) $(ECO_BUILD)/cones.tcl $(ECO_BUILD)/joined.odb))
+$(eval $(call content_hash,eco_route,flow/eco_route.tcl $(ECO_COMMON) $(ECO_BUILD)/joined.odb))
 $(ECO_BUILD)/eco_routed.odb: $(HASH_DIR)/eco_route
 	$(call timed,eco_route,$(call eco_layout,flow/eco_route.tcl))
 eco-route: $(ECO_BUILD)/eco_routed.odb
 
-$(eval $(call content_hash,eco_antennas,flow/eco_antennas.tcl $(ECO_COMMON) $(ECO_BUILD)/eco_routed.odb))
+$(eval $(call content_hash,eco_repair,flow/eco_repair.tcl $(ECO_COMMON) $(ECO_BUILD)/eco_routed.odb))
+$(ECO_BUILD)/eco_repaired.odb: $(HASH_DIR)/eco_repair
+	$(call timed,eco_repair,$(call eco_layout,flow/eco_repair.tcl))
+
+$(eval $(call content_hash,eco_antennas,flow/eco_antennas.tcl $(ECO_COMMON) $(ECO_BUILD)/eco_repaired.odb))
 $(ECO_BUILD)/balanced.odb: $(HASH_DIR)/eco_antennas
 	$(call timed,eco_antennas,$(call eco_layout,flow/eco_antennas.tcl))
 
@@ -603,3 +608,51 @@ $(eval $(call content_hash,eco_gds,flow/gds.py $(ECO_BUILD)/final.odb))
 $(ECO_BUILD)/final.gds: $(HASH_DIR)/eco_gds
 	$(call timed,eco_gds,BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
 eco-gds: $(ECO_BUILD)/final.gds
+
+# checks of the ECO layout
+# The project's own checks of release 1.0, run again on the ECO's final database and on the patched
+# RTL. The sub-makes take the ECO's build folder and are told not to remake its database. The
+# floorplan check reads the stage that holds the chains, which for the ECO is its final database.
+ECO_CHECK_DIR := build/checks/eco
+eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v
+ECO_OWN_CHECKS := eco-check-frozen eco-check-sources eco-check-floorplan eco-check-scan eco-check-xprop eco-report-clock \
+	eco-report-clock-layers eco-check-equivalence eco-check-gates
+.PHONY: eco-checks $(ECO_OWN_CHECKS)
+eco-checks: $(ECO_OWN_CHECKS)
+
+# The committed [frozen] table must list what the ECO stages report as added, swept and moved.
+eco-check-frozen: $(ECO_BUILD)/final.odb
+	@python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def signoff/ric_eco.frozen.toml --check
+
+eco-frozen-table: $(ECO_BUILD)/final.odb
+	python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def signoff/ric_eco.frozen.toml
+
+eco-check-sources: $(ECO_BUILD)/final.odb
+	@$(eco_make) check-sources
+
+eco-check-floorplan: $(ECO_BUILD)/final.odb
+	@ln -sf final.odb $(ECO_BUILD)/placed.odb
+	@CHECK_STAGE=placed ECO_START= $(call eco_layout,flow/check_floorplan.tcl) > $(ECO_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(ECO_BUILD)/logs/check_placed.log | sed "s/^/eco final: /"; exit $$status
+eco-check-floorplan: private BUILD_DIR := $(ECO_BUILD)
+
+eco-check-scan: $(ECO_BUILD)/final.odb
+	@$(eco_make) check-scan SCAN_DIR=$(ECO_CHECK_DIR)/scan SCAN_DATABASE=$(ECO_BUILD)/final.odb
+
+eco-check-xprop: $(ECO_TREE)/applied
+	@$(MAKE) --no-print-directory check-xprop RTL_FILES="$(ECO_RTL)" XPROP_DIR=$(ECO_CHECK_DIR)/xprop
+
+eco-report-clock: $(ECO_BUILD)/final.odb
+	@$(eco_make) report-clock
+
+eco-report-clock-layers: $(ECO_BUILD)/final.odb
+	@$(eco_make) report-clock-layers
+
+eco-check-equivalence: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	@$(eco_make) check-equivalence RTL_FILES="$(ECO_RTL)" EQUIV_DATABASE=$(ECO_BUILD)/final.odb EQUIV_DIR=build/equiv_eco
+
+# The clock gates sit in modules that the patch leaves alone; the runs that do not read ID take the
+# patched RTL with the bench of release 1.0.
+eco-check-gates: $(ECO_TREE)/applied
+	@BENCH_COMPILE="$(call bench_compile,ric_tb,$(ECO_CHECK_DIR)/gates/obj)" \
+		tests/gates/check_gates.sh $(ECO_TREE) $(ECO_CHECK_DIR)/gates workload backpressure

@@ -1,6 +1,6 @@
 source flow/config.tcl
 source flow/eco_config.tcl
-set stage_input $build_dir/eco_routed.odb
+set stage_input $build_dir/eco_repaired.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 
@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # antennas
-# The global router of the route stage repairs antennas on the touched nets by layer jumpers. A net
-# that still breaks the rule stops the flow here.
+# The global router of the route and repair stages repairs antennas on the touched nets by layer
+# jumpers. A net that still breaks the rule stops the flow here.
 set violations [check_antennas -report_file $reports/eco_antennas.rpt]
 if {$violations} {
     error "$violations nets break the antenna rule after the ECO route, see $reports/eco_antennas.rpt"

@@ -40,20 +40,26 @@ if {[llength $placed_cells] != [llength $new_cells]} {
     error "[expr {[llength $new_cells] - [llength $placed_cells]}] new cells meet no placed cell"
 }
 
-set statuses {}
-foreach inst [$block getInsts] {
-    if {$inst in $new_cells} {
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst isPlaced] && ![$inst isFixed]} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+# Legalizes the new cells with every other placed cell locked.
+proc legalize_new {} {
+    set statuses {}
+    foreach inst [$::block getInsts] {
+        if {$inst in $::new_cells} {
+            $inst setPlacementStatus PLACED
+        } elseif {[$inst isPlaced] && ![$inst isFixed]} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    dict for {name status} $statuses {
+        [$::block findInst $name] setPlacementStatus $status
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
+legalize_new
+
+
 
 # Fill beside the released tie cells abuts them, so the check runs without their padding.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -65,6 +71,9 @@ foreach inst $new_cells {
     puts $report [format "placed %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $report
+set channel [open $build_dir/eco_new_cells.txt w]
+puts $channel [join [lsort [lmap inst $new_cells { $inst getName }]] \n]
+close $channel
 puts "placed [llength $new_cells] new cells"
 
 write_db $build_dir/eco_placed.odb

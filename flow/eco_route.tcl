@@ -3,7 +3,6 @@ source flow/eco_config.tcl
 set stage_input $build_dir/joined.odb
 set ::clock_tree_built 1
 source flow/open.tcl
-source $build_dir/cones.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -11,10 +10,6 @@ set reports $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
-}
-
-proc layout_name {name} {
-    return [string map {\[ \\\[ \] \\\]} [string map {\\ {}} $name]]
 }
 
 # touched nets
@@ -28,18 +23,16 @@ foreach name [split [string trim [read $channel]] \n] {
     }
 }
 close $channel
-set new_cells [dict keys $eco_added]
-foreach {name master pins} $eco_cells {
-    lappend new_cells $name
-}
-foreach name $new_cells {
-    foreach iterm [[$block findInst [layout_name $name]] getITerms] {
+set channel [open $build_dir/eco_new_cells.txt]
+foreach name [split [string trim [read $channel]] \n] {
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
     }
 }
+close $channel
 
 global_route -start_incremental
 dict for {name net} $touched {

@@ -1,4 +1,4 @@
-include = ["signoff/ric.limits.toml", "signoff/ric.sources.toml"]
+include = ["signoff/ric.limits.toml", "signoff/ric.sources.toml", "signoff/ric_eco.frozen.toml"]
 name = "ric_eco"
 design = "eco/design.json"
 
@@ -73,7 +73,20 @@ scheme = "qualified"
 from = ["u_cdc.bus_enable", "u_cdc.bus_interval", "u_cdc.bus_copy", "u_cdc.bus_packets", "u_cdc.bus_framing", "u_cdc.bus_packets_changed", "u_cdc.bus_framing_changed"]
 reason = "held buses, captured only once the synchronized request shows that they are stable"
 
-# ECO
-[frozen]
-start = "build/ric/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO bounds, derived in the specification (Release 1.1 ECO)
+[[goal]]
+figure = "cells_added"
+max = 276
+
+[[goal]]
+figure = "cells_removed"
+max = 47
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 544
