@@ -59,29 +59,7 @@ placed cells                                   at most 66,000           32,331
 Views
 -----
 
-The digests of the views, from ``SHA256   d92253009b1826267c97606392bcceadc5d9eb9615e20ddafbb7145785d2274a  ric.gds
-   b88bf6b97e1d667213efe6895173bd53e6fc2d06e0a80342387b59a220c375b9  ric.lef
-   afcce2118d3409bb032e962e38f3887a51f306790f6142b1b384bd7a5bf2a641  ric.v
-   79d6b9446ba6220bb006440c0e9bc76fe37d7032c58f20496893b0a2666f9e2f  ric_clock_layers.rpt
-   38787da042e4ff61ed2d9b00b3314ca08f073c1025d70e64b2918d800703b0da  ric_ff_n40C_1v95.lib
-   1f033ff25c4ffa31acb0225d378c25f8405a120e3428d006415531d3ceb3902c  ric_ff_n40C_1v95.spef
-   a5500a7f9833f20fbeab78ad9a6da74857944d8537e802915e754f55ac40954d  ric_func.sdc
-   3789f022c02c9fa2971e20dc12ba89e5614b93603f6801541ed7d7037172d940  ric_pg.v
-   9c86f500c14159e978d53fc168f5ee919c5ff81da2d9eb70ce37e7162389f67f  ric_shift.sdc
-   94cfd8e822641839a4e34534c3bef80f08a50c70e68af97b943e496aae0e7472  ric_ss_100C_1v60.lib
-   00416eb689d4e4443e93aa4205306c2f4df005ecc685f3b1b427cc1656126f65  ric_ss_100C_1v60.spef
-   c4c9f0f345bc5c3c389c437eb4dcc019c32e751d21457a810b1b51385bd064ce  ric_timing_func_ff_n40C_1v95.rpt
-   92457159b93a0588d5218d0fc593e946de80c8f60580d0a2b374db3ad7ba9871  ric_timing_func_ss_100C_1v60.rpt
-   db1815da475af3b6b1fb849f8b5632a309fe31711f02ee5a285a40100c893452  ric_timing_func_tt_025C_1v80.rpt
-   86cad2dd23c5951379805ce362f8a7ec207d4386cfec8de8bb6ea8cffd07b44c  ric_timing_shift_ff_n40C_1v95.rpt
-   00a8ccc751bab5054e5489cab7fa9d83c1fe80f1bdfdaedf93dda9b2be621082  ric_timing_shift_ss_100C_1v60.rpt
-   39537a4dca4200c07e01f14c5baf99641a6f9f82122533c4de71575338449101  ric_tt_025C_1v80.lib
-   700f6a72e012b89755d5f94407c8c6aeb411510f0f2fc853f2e53c319a8b68b9  ric_tt_025C_1v80.spef
-
-The GDS carries the time at which it was written in its structure headers, and the clock layer
-report its own run time, so these two digests change from run to run. Every other view was
-identical, byte for byte, to the one that the first attempt below wrote from the same RTL and
-scripts.`` in ``build/ric/handoff/``::
+The digests of the views, from ``SHA256SUMS`` in ``build/ric/handoff/``::
 
    d92253009b1826267c97606392bcceadc5d9eb9615e20ddafbb7145785d2274a  ric.gds
    b88bf6b97e1d667213efe6895173bd53e6fc2d06e0a80342387b59a220c375b9  ric.lef
