@@ -341,7 +341,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/ric.gds
 	$(call timed,handoff,( $(handoff_steps) ))
-	@$(MAKE) --no-print-directory report-clock-layers
+	@$(MAKE) --no-print-directory report-clock-layers -o $(BUILD_DIR)/final.odb
 	@cp $(BUILD_DIR)/reports/clock_layers.rpt $(HANDOFF_DIR)/ric_clock_layers.rpt
 	@cd $(HANDOFF_DIR) && sha256sum ric.* ric_* > SHA256SUMS
 
@@ -361,7 +361,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt
+handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -452,7 +452,7 @@ unit:
 # continuous integration
 # Sources and bench first, then the flow through placement with its own checks. Each step stops the
 # run on a failure, and the last line counts the steps.
-CI_STEPS := ci-model ci-unit ci-signoff ci-flow ci-equivalence ci-early ci-checks
+CI_STEPS := ci-model ci-unit ci-signoff ci-eco ci-flow ci-equivalence ci-early ci-checks
 .PHONY: ci $(CI_STEPS)
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
@@ -466,6 +466,12 @@ ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion c
 
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+
+# release 1.1: the patched model's tests, and the ECO configuration's lock, design and bench checks
+ci-eco:
+	$(MAKE) eco-tree
+	cd $(ECO_TREE) && python3 -m unittest -q
+	signoff run signoff/ric_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j 8
 
 ci-flow:
 	$(MAKE) place check-floorplan test-floorplan-check
@@ -497,20 +503,27 @@ check-sources: $(BUILD_DIR)/final.odb
 	@python3 flow/power_sources.py $(BUILD_DIR)/final.def signoff/ric.sources.toml --check
 
 # sign-off
-# The whole level from synthesis to GDS, the sign-off command on it, then the project's own checks on
-# the same layout, and the clock gate rules and the two proofs on the RTL. Every step runs, and the
-# target fails if any of them failed.
+# Release 1.0 from synthesis to GDS and the ECO of release 1.1 on it, then for each the sign-off
+# command and the project's own checks on the same layout; the clock gate rules and the two proofs
+# run on the RTL. Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to
+# both runs of the sign-off command, ECO_SIGNOFF_FLAGS to the ECO's alone.
 SIGNOFF_OUT := build/signoff/ric
+ECO_SIGNOFF_OUT := build/signoff/ric_eco
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
 .PHONY: signoff
-signoff: gds
+signoff: gds eco-gds
 	@status=0; \
 	signoff run signoff/ric.toml --out $(SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=$(BUILD_DIR)/final.odb \
 			EQUIV_DATABASE=$(BUILD_DIR)/final.odb || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	signoff run signoff/ric_eco.toml --out $(ECO_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
 clean:
@@ -614,7 +627,9 @@ eco-gds: $(ECO_BUILD)/final.gds
 # RTL. The sub-makes take the ECO's build folder and are told not to remake its database. The
 # floorplan check reads the stage that holds the chains, which for the ECO is its final database.
 ECO_CHECK_DIR := build/checks/eco
-eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v
+eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) ECO_START=$(ECO_START) \
+	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/synth.v \
+	$(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 ECO_OWN_CHECKS := eco-check-frozen eco-check-sources eco-check-floorplan eco-check-scan eco-check-xprop eco-report-clock \
 	eco-report-clock-layers eco-check-equivalence eco-check-gates
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
@@ -656,3 +671,8 @@ eco-check-equivalence: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
 eco-check-gates: $(ECO_TREE)/applied
 	@BENCH_COMPILE="$(call bench_compile,ric_tb,$(ECO_CHECK_DIR)/gates/obj)" \
 		tests/gates/check_gates.sh $(ECO_TREE) $(ECO_CHECK_DIR)/gates workload backpressure
+
+# hand-off views of the ECO layout, written and read back as release 1.0's are
+.PHONY: eco-handoff
+eco-handoff: $(ECO_BUILD)/final.gds
+	@$(eco_make) $(ECO_BUILD)/reports/handoff_check.rpt
