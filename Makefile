@@ -533,15 +533,16 @@ include tools/equivalence.mk
 
 # release 1.1
 # The ECO's RTL, reference model and testbench are release 1.0's with the patches in eco/ applied,
-# in a copy under build/. rtl/, tb/ and model/ stay as released.
+# in a copy under build/ that also holds the model's test cases. rtl/, tb/ and model/ stay as released.
 ECO_TREE := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-tree
-$(eval $(call content_hash,eco_tree,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py))))
+$(eval $(call content_hash,eco_tree,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*))))
 $(ECO_TREE)/applied: $(HASH_DIR)/eco_tree
 	@rm -rf $(ECO_TREE)
-	@mkdir -p $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)/tests
 	@cp -r rtl tb model $(ECO_TREE)/
+	@cp -r tests/cases $(ECO_TREE)/tests/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	@touch $@
 eco-tree: $(ECO_TREE)/applied
