@@ -341,8 +341,11 @@ def main():
     proofs = solver.equal([(port, port) for port in ports] + [(c[4], c[3]) for c in candidates if c[4] is not None])
     if not all(proofs[:len(ports)]):
         sys.exit("output ports change their logic, which this stage does not rewire")
-    proofs = iter(proofs[len(ports):])
-    changed = [c[:4] for c in candidates if c[4] is None or not next(proofs)]
+    compared = [c for c in candidates if c[4] is not None]
+    verdicts = proofs[len(ports):]
+    changed = [c[:4] for c in candidates if c[4] is None] + [c[:4] for c, equal in zip(compared, verdicts) if not equal]
+    print("register inputs of the changed modules with another structure: %d, of which the solver found %d changed"
+          % (len(compared), verdicts.count(False)))
     added = sorted({name for name, master, pin, net in changed if name not in old.cells})
     removed = sorted(name for name, (master, pins) in old.cells.items() if FLOP.match(master) and name not in new.cells)
     if removed:
