@@ -92,3 +92,38 @@ Once the segment fallback had been removed, the specification, the reference mod
      - low
      - The packetizer asserts at each word that the lane's count of words since its close is below the region (write_in_region). The count is close_words, one bit wider than the index, so the netlist is unchanged.
      - assertion write_in_region in every bench run; ``make test-region-assertion``, which cuts the region to 48 words and sees the assertion fire in run ``bound``, whose longest segment is 53 words
+
+Review of release 1.1
+---------------------
+
+The plan of release 1.1 (the INT_RATE register as an ECO on release 1.0's final database) was read against the requirements, the plan of release 1.0, and the released RTL, flow, constraints and run records, and worked through at SHIFT 0, 1 and 15, across a wrap of PACKETS, for a write to INT_RATE or a clear of INT_STATUS in the cycle of a status transfer, for presetn alone and in scan shift. The reading added R10 to R13, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The finish stage fills every gap of three sites or more with decap cells and the rest with fill_1 and fill_2. Decap cells are core cells, so removing the fillers leaves them, and the largest free gap is two sites. With every start cell locked, neither a gate of three sites nor a scan flop of 25 can be legalized.
+     - high
+     - The ECO deletes the decap and fill cells in a window round u_regs and u_cdc, keeps the taps, and fills the core again after routing (specification, Release 1.1 ECO).
+     - the ECO's run record (cells deleted, placed and added), and sign-off's placement and frozen checks on the ECO layout
+   * - R11
+     - In the cycle in which ric_regs sees the packet flag, PACKETS already holds the new count, so a test of old against new there needs 32 more flops. A test on the new count's low bits alone misses a multiple of 2^SHIFT when one transfer brings two packets.
+     - medium
+     - The test is made at the capture in ric_cdc, into the packet flag's capture register, from the held bus and the captured count; only the four SHIFT flops are added.
+     - bench run ``int_rate`` (PACKET sets counted against PACKETS at SHIFT 0, 1 and 15, and a transfer that brings several packets), and sign-off's crossings check on the ECO netlist
+   * - R12
+     - The new nets lie in the southwest, beside the clk root, the first trunk segment and the pclk root. The router moves neighbouring wires and the clock trunks, release 1.0 lost the double spacing at 11 places on its first route, and neither sign-off's routing check nor its frozen clock_tree check measures the rule.
+     - medium
+     - The clock layer report and release 1.0's clock spacing stage run after the ECO's route, and the report is one of the ECO's own checks.
+     - the clock layer report on the ECO layout (``make eco-report-clock-layers``): every upper clock net at double width and spacing
+   * - R13
+     - rst_n pulses for a few cycles while a configuration transfer is in flight. After release the core takes the waiting transfer first, so its first status transfer compares the cleared count with the stale held bus and carries the packet flag: PACKETS falls to 0 and PACKET is set, against the statement that counters cleared by rst_n raise no interrupt. Release 1.0 behaves the same.
+     - low
+     - The specification and the interface state the case: PACKET can be set once, with PACKETS read as 0, at any SHIFT for which the fall changes a bit at or above SHIFT.
+     - bench run ``int_rate_resets`` (rst_n pulsed with a configuration transfer in flight, INT_STATUS and PACKETS checked against that statement)

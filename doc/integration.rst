@@ -3,6 +3,17 @@ Raker-RIC integration
 
 ``ric`` is delivered to the chip as a hardened block of 2811.98 by 1762.56 um on sky130hd, with its seven SRAM macros inside. These notes describe release 1.0, commit bc5ce9e, whose views were written and read back from a clean checkout (run record Release 1.0). Every figure below comes from that layout. Its signals use met1 to met4, its supply grid met4 and met5, and its supply pins are the met5 straps. The ports and their behaviour are given in the interface document (Raker-RIC interface), and the clock tree, power grid and timing budgets in the specification (Raker-RIC specification, Clock tree, Power and Timing).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the INT_RATE register at 0x028 and changes ID to 0x52494302 (interface, Registers and Packet interrupt rate). It is an ECO on the final layout of release 1.0, so nothing changes at the pins: outline, pin shapes, pin order, supply straps and the abstract are those of release 1.0 (the abstract ric.lef is identical byte for byte), and the clock trees keep their cells and places. The chip sees these changes:
+
+- software: the ID value, and INT_RATE, which sets INT_STATUS.PACKET once every 2^SHIFT packets; with INT_RATE at its reset value 0 the interrupt behaves as in release 1.0
+- the netlists, SPEF and timing views, which hold the ECO's new and repaired cells
+- the self-contained SDC of each mode, whose pclk port budgets now refer to another register's clock pin for the mean pclk arrival, since the four new flops join the pclk tree
+
+``make handoff`` writes release 1.1's views into ``build/ric_eco/handoff/`` beside those of release 1.0, and reads them back with the same checks. The figures of release 1.1 are in the run record Release 1.1, and those below are release 1.0's.
+
 Views
 -----
 

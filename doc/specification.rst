@@ -289,7 +289,9 @@ The packet counter counts a packet when its CRC word enters the queue, and it al
 Configuration and status crossing
 ---------------------------------
 
-ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. The input stage applies them at its next firing boundary, which is the beat after dsp_last (or after the last discarded beat of a long firing). The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, so the counters cleared by rst_n raise no interrupt.
+ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. The input stage applies them at its next firing boundary, which is the beat after dsp_last (or after the last discarded beat of a long firing). The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, so the counters cleared by rst_n raise no interrupt, with one exception. If a configuration transfer is in flight when rst_n is asserted, the core can take it before its first status transfer, which then compares the cleared count with the held bus of the old one and carries the packet flag. PACKET is then set once and PACKETS reads 0 (interface, Requests that meet).
+
+In release 1.1 the packet flag is tested again where the pclk side captures it. The capture register of the flag takes it only if some bit of PACKETS at or above INT_RATE.SHIFT differs between the captured count (status_packets) and the held bus (bus_packets), with the mask decoded from the four SHIFT flops in ric_regs. Both values are stable at the capture, so the test lies inside the qualified crossing of the held bus and adds no flop of its own.
 
 Internal interfaces
 -------------------
@@ -592,5 +594,104 @@ In the layout the coder loop is not the path that limits the period. The limits 
      - 19.6
 
 The gradient path spends about 9.7 ns between the two registers, mostly in a chain of a dozen full adders that forms the gradients from the broadcast neighborhood, so its slack follows the cells more than the distance to the lane. The worst coder loop path runs from the coder's context register into the range_lps lookup of lane 3. Sign-off's own extraction reads the gradient path 0.17 ns better (0.80 ns). Hold is closest at ff_n40C_1v95, 0.12 ns on the input ports.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the INT_RATE register (interface, Packet interrupt rate) as a functional ECO on the final database of release 1.0. The RTL, testbench, reference model and scripts of release 1.0 stay as they are, so ``make gds`` still builds release 1.0. The RTL, model and testbench of release 1.1 are the patches in ``eco/``, which ``make eco-tree`` applies to a copy under ``build/eco``. The ECO stages read release 1.0's final database and write their own databases to ``build/ric_eco``, one a stage, and each stage reruns only when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+     - Database
+   * - eco_synth
+     - synthesis script of release 1.0
+     - synthesis of the patched RTL, with the same script, constraints and settings
+     - synth.v
+   * - eco_cones
+     - flow/eco_cones.py
+     - the registers whose inputs change, and the cones to copy
+     - cones.tcl
+   * - eco_patch
+     - flow/eco_patch.tcl
+     - new flops and copied cones, changed inputs rewired, dead cells swept
+     - patched.odb
+   * - eco_room
+     - flow/eco_room.tcl
+     - decap and fill cells deleted in the window, taps kept
+     - room.odb
+   * - eco_place
+     - flow/eco_place.tcl
+     - new cells placed and legalized with every start cell locked
+     - eco_placed.odb
+   * - eco_scan
+     - flow/eco_scan.tcl
+     - new flops joined to chain 7 and to the pclk tree
+     - joined.odb
+   * - eco_route
+     - flow/eco_route.tcl
+     - incremental global and detailed routing of the touched nets
+     - eco_routed.odb
+   * - eco_repair
+     - flow/eco_repair.tcl
+     - slew and capacitance repair of the new nets on extracted routes
+     - eco_repaired.odb
+   * - eco_antennas
+     - flow/eco_antennas.tcl
+     - antenna check; the rest of the decap and fill cells removed for the next stage
+     - balanced.odb
+   * - eco_spacing
+     - flow/eco.tcl of release 1.0
+     - clock spacing stage, driven by the clock layer report
+     - eco.odb
+   * - eco_final
+     - flow/finish.tcl of release 1.0
+     - fill, supply connections, final DEF, netlist and reports
+     - final.odb
+   * - eco_gds
+     - flow/gds.py
+     - GDS
+     - final.gds
+
+No tool computes a functional patch, so the changed logic is found by function. Synthesis restructures logic that the RTL change does not touch (7,606 of the 9,290 register and clock gate inputs of the two netlists differ in structure), so a structural comparison alone finds far too much. The RTL change lies in ric_regs, ric_cdc and the wiring between them, and the rest of the core reads these modules only through registers, so only the registers of u_regs and u_cdc can change their next state. For each of their inputs whose cone differs in structure, an SMT solver proves the released and the new function equal or finds them different, over the outputs of registers, ports and macros by name. Of 141 such inputs, six differ: the D inputs of u_cdc.captured_packets_changed, u_regs.prdata[3:0] and u_regs.pslverr. The four flops of u_regs.rate_shift are new.
+
+The cone of each changed input is copied from the new netlist, back to registers and ports. A net of the cone whose structure equals that of a net still held by release 1.0's layout is taken from the layout instead, which saves five cells. The copy holds 129 cells. The old cones that only the changed inputs used are swept, 19 cells. An input port is taken behind its input buffer, so that no port gains a load.
+
+The window is the bounding box of the placed registers of u_regs and u_cdc, widened by 20 um and cut to the core: 248.64 to 1019.58 um in x and 10.88 to 161.44 um in y, in the south strip. Deleting its decap and fill cells frees 55,744 um\ :sup:`2` for new cells of about 1,400 um\ :sup:`2`. Each new cell starts at the mean of the placed pins on its nets and is legalized into the nearest free sites, with every other cell locked.
+
+Each new flop is a sky130_fd_sc_hd__sdfrtp_1. It joins chain 7 just ahead of the nearest released flop with the same clock and reset, passing over synchronizer stages, and takes that flop's clock leaf and scan enable net. Chain 7 grows from 137 to 141 flops and its ends stay where they were.
+
+The copied cells come without the buffers that release 1.0's repair gave its nets, and the cones reach across the window, so after routing the new nets are repaired for slew and capacitance on their extracted routes. Every start cell and every net without a new cell is held during the repair, so only new nets change. The router's layer jumpers repair antennas on the touched nets, and a net that still breaks the rule stops the flow. The clock layer report and release 1.0's clock spacing stage then run on the result (design review, R12), and the finish stage fills the core again.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the same locked limits and holds pins, pin order, outline, placement and clock tree to release 1.0's final layout. Its [frozen] table is generated from the reports of the patch and spacing stages by ``make eco-frozen-table``, and ``make eco-check-frozen`` fails when the committed table differs from them. The exceptions are the four new flops, which are new sinks of the pclk tree, and the 19 swept cells, which are start cells removed. A cell that the spacing stage moves would be listed too. New cells that are not flops change neither the placement of start cells nor the clock tree, so they need no exception. Physical cells (decap, fill, taps) are not compared.
+
+The goals bound the figures of the frozen check. They are derived from the patch as synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added
+     - 276
+     - the new cones hold 134 cells and the four flops, 138 in all, and the repair adds at most one buffer on each net that these cells drive
+   * - cells_removed
+     - 47
+     - the released cones of the six changed inputs hold 47 cells, and only those that nothing else reads are swept
+   * - cells_moved
+     - 0
+     - every start cell is locked, and the clock spacing stage moves a cell only at a spacing fault, of which the route must leave none
+   * - nets_rerouted
+     - 544
+     - the patch touches 272 nets (every net of a new cell, and every net that lost a load), and the router may move at most one neighbour for each
+
+The results, with the run that made them, are in the run record Release 1.1 ECO.
 
 .. include:: prob_tables.rst
