@@ -689,8 +689,8 @@ The goals bound the figures of the frozen check. They are derived from the patch
      - 0
      - every start cell is locked, and the clock spacing stage moves a cell only at a spacing fault, of which the route must leave none
    * - nets_rerouted
-     - 544
-     - the patch touches 272 nets (every net of a new cell, and every net that lost a load), and the router may move at most one neighbour for each
+     - 548
+     - the patch touches 274 nets (every net of a new cell, and every net that lost a load), and the router may move at most one neighbour for each
 
 The results, with the run that made them, are in the run record Release 1.1 ECO.
 

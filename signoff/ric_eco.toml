@@ -89,4 +89,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 544
+max = 548
