@@ -570,12 +570,11 @@ $(ECO_BUILD)/synth.v: $(HASH_DIR)/eco_synth
 	$(call timed,eco_synth,$(synth_command))
 eco-synth: $(ECO_BUILD)/synth.v
 
+eco_cones_options = --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(addprefix --scope ,$(ECO_SCOPE))
 $(eval $(call content_hash,eco_cones,flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.def))
 $(ECO_BUILD)/cones.tcl: $(HASH_DIR)/eco_cones
-	python3 flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.def $@ \
-		--lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
-		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		$(addprefix --scope ,$(ECO_SCOPE))
+	python3 flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.def $@ $(eco_cones_options)
 
 $(eval $(call content_hash,eco_patch,flow/eco_patch.tcl $(ECO_COMMON) $(ECO_BUILD)/cones.tcl $(BUILD_DIR)/final.odb))
 $(ECO_BUILD)/patched.odb: $(HASH_DIR)/eco_patch
@@ -633,12 +632,32 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MAC
 	$(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 ECO_OWN_CHECKS := eco-check-frozen eco-check-sources eco-check-floorplan eco-check-scan eco-check-xprop eco-report-clock \
 	eco-report-clock-layers eco-check-equivalence eco-check-gates
-.PHONY: eco-checks $(ECO_OWN_CHECKS)
+.PHONY: eco-checks $(ECO_OWN_CHECKS) test-eco-frozen-check test-eco-cones
 eco-checks: $(ECO_OWN_CHECKS)
 
 # The committed [frozen] table must list what the ECO stages report as added, swept and moved.
 eco-check-frozen: $(ECO_BUILD)/final.odb
 	@python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def signoff/ric_eco.frozen.toml --check
+
+# The check must reject a table without the first swept cell.
+test-eco-frozen-check: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@sed '0,/^  "_/{/^  "_/d}' signoff/ric_eco.frozen.toml > $(ECO_CHECK_DIR)/frozen_without_cell.toml
+	@if python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def $(ECO_CHECK_DIR)/frozen_without_cell.toml --check; then \
+		echo "the frozen table check missed a table without a swept cell"; exit 1; \
+	fi; echo "the frozen table check rejects a table without a swept cell"
+
+# The cone search must report a register of the changed modules whose next state a planted fault
+# changes: two inputs of the gate that drives its D pin are swapped.
+ECO_FAULT_REGISTER := u_regs.ctrl_interval[5]$$_DFFE_PP0P_
+test-eco-cones: $(ECO_BUILD)/synth.v
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 tests/cases/eco_cones_fault.py $(ECO_BUILD)/synth.v $(ECO_CHECK_DIR)/fault_synth.v '$(ECO_FAULT_REGISTER)'
+	@python3 flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_CHECK_DIR)/fault_synth.v $(BUILD_DIR)/final.def \
+		$(ECO_CHECK_DIR)/fault_cones.tcl $(eco_cones_options) > $(ECO_CHECK_DIR)/fault_cones.log
+	@if grep -qF '$(ECO_FAULT_REGISTER)' $(ECO_CHECK_DIR)/fault_cones.log; then \
+		grep "solver found" $(ECO_CHECK_DIR)/fault_cones.log; echo "the cone search reports the planted fault"; \
+	else echo "the cone search missed the planted fault"; exit 1; fi
 
 eco-frozen-table: $(ECO_BUILD)/final.odb
 	python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def signoff/ric_eco.frozen.toml
