@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=int_rate +pclk_ns=400",
+      "+test=int_rate_resets"
     ]
   },
   "spec": "doc/specification.rst",
