@@ -192,7 +192,7 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
      - INT_STATUS
      - RW1C
      - 0
-     - bit 0 PACKET: PACKETS passed a multiple of 2^SHIFT; bit 1 FRAMING: FRAMING changed
+     - bit 0 PACKET: a status transfer took PACKETS across a multiple of 2^SHIFT (see Packet interrupt rate); bit 1 FRAMING: FRAMING changed
    * - 0x024
      - INT_ENABLE
      - RW
@@ -213,7 +213,7 @@ Packet interrupt rate
 
 Each status transfer brings the core's packet count and a flag that says whether the count changed since the previous transfer. A transfer whose flag is set sets INT_STATUS.PACKET if some bit of PACKETS at or above bit SHIFT differs between the value before the transfer and the value that it brings. In other words, PACKET is set by the transfer that takes PACKETS across a multiple of 2^SHIFT, counting the wrap from 0xFFFFFFFF to 0 as such a crossing. A transfer whose flag is low updates PACKETS and sets nothing.
 
-With SHIFT at 0 every transfer that brings a new count sets PACKET, which is the behaviour of release 1.0. With SHIFT at 1 PACKET is set when PACKETS reaches an even value, and with SHIFT at 15 when it reaches a multiple of 32,768. A transfer that brings several packets sets PACKET once if any multiple of 2^SHIFT lies in the step, so no multiple is missed. The SHIFT value used is the one held in the pclk cycle in which the transfer is captured.
+With SHIFT at 0 every transfer that brings a new count sets PACKET, which is the behaviour of release 1.0. With SHIFT at 1 PACKET is set by the transfer that brings PACKETS to or past an even value, and with SHIFT at 15 to or past a multiple of 32,768. A transfer that brings several packets sets PACKET once if any multiple of 2^SHIFT lies in the step, so no multiple is missed. A transfer is captured at the pclk edge at which PACKETS takes its new value, and it sets PACKET at the next edge. The SHIFT used is the value held before the capture edge.
 
 Configuration transfers
 -----------------------
@@ -236,10 +236,10 @@ Requests that meet
      - applied at the next firing boundary; the current firing is coded with the old configuration
    * - rst_n while a configuration transfer is in flight
      - the transfer completes or is dropped; the copy after release brings the current values. If the core takes the waiting transfer before its first status transfer, that status transfer brings PACKETS = 0 with its flag set, so INT_STATUS.PACKET is set once if the count before the reset had a bit at or above SHIFT, and PACKETS reads 0
-   * - Write to INT_RATE in the pclk cycle in which a status transfer is captured
+   * - Write to INT_RATE that completes at the capture edge of a status transfer
      - the transfer is judged with the SHIFT held before the write; the written SHIFT applies from the next transfer
-   * - Write of one to INT_STATUS.PACKET in the pclk cycle in which a status transfer is captured
-     - if the transfer sets PACKET under the rule above, the set wins and the bit stays 1; otherwise the bit is cleared
+   * - Write of one to INT_STATUS.PACKET that completes at the capture edge of a status transfer or at the edge after it
+     - if the transfer sets PACKET under the rule above, the bit is 1 after the write (the set lands at the edge after the capture and wins over a clear there); otherwise the write clears it
    * - Write to INT_RATE while packets flow
      - the next multiple of the new 2^SHIFT that PACKETS passes sets PACKET, so the first interval after the write is 1 to 2^SHIFT packets; the intervals after it are exactly 2^SHIFT packets
    * - A status transfer that brings more than one packet
@@ -247,7 +247,7 @@ Requests that meet
    * - rst_n alone while packets flow
      - the core clears its counters; the status transfers until the configuration copy has been applied carry no flag, so PACKETS falls to 0 without setting PACKET (but see the row for a transfer in flight above); SHIFT and INT_STATUS keep their values
    * - presetn alone while packets flow
-     - SHIFT, INT_STATUS, INT_ENABLE and PACKETS return to 0; the next transfer with its flag set brings the core's current count and sets PACKET by the rule with SHIFT at 0, unless INT_RATE has been written since
+     - SHIFT, INT_STATUS, INT_ENABLE and PACKETS return to 0; transfers with their flag low may come first and bring the core's count without a set; the first transfer with its flag set sets PACKET by the rule on the step from the count held then, with SHIFT at 0 unless INT_RATE has been written since
    * - presetn while a configuration transfer is in flight
      - the core receives either the old transfer's values whole or none; the reset values follow
    * - dsp_last early, late or missing
