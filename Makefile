@@ -564,8 +564,9 @@ $(ECO_BUILD)/synth.v: private BUILD_DIR := $(ECO_BUILD)
 $(ECO_BUILD)/synth.v: private RTL_FILES := $(ECO_RTL)
 $(ECO_BUILD)/%.odb: private BUILD_DIR := $(ECO_BUILD)
 
-$(eval $(call content_hash,eco_synth,$(SYNTH_INPUTS) $(ECO_TREE)/applied $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
-$(ECO_BUILD)/synth.v: $(HASH_DIR)/eco_synth
+# The patched RTL follows from the patches and the released RTL, whose content the hash takes.
+$(eval $(call content_hash,eco_synth,$(SYNTH_INPUTS) $(ECO_PATCHES) $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
+$(ECO_BUILD)/synth.v: $(HASH_DIR)/eco_synth | $(ECO_TREE)/applied
 	@mkdir -p $(ECO_BUILD)
 	$(call timed,eco_synth,$(synth_command))
 eco-synth: $(ECO_BUILD)/synth.v
@@ -632,7 +633,7 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) MACRO_VIEWS=$(MAC
 	$(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 ECO_OWN_CHECKS := eco-check-frozen eco-check-sources eco-check-floorplan eco-check-scan eco-check-xprop eco-report-clock \
 	eco-report-clock-layers eco-check-equivalence eco-check-gates
-.PHONY: eco-checks $(ECO_OWN_CHECKS) test-eco-frozen-check test-eco-cones
+.PHONY: eco-checks $(ECO_OWN_CHECKS) test-eco-frozen-check test-eco-cones test-int-rate-runs
 eco-checks: $(ECO_OWN_CHECKS)
 
 # The committed [frozen] table must list what the ECO stages report as added, swept and moved.
@@ -658,6 +659,22 @@ test-eco-cones: $(ECO_BUILD)/synth.v
 	@if grep -qF '$(ECO_FAULT_REGISTER)' $(ECO_CHECK_DIR)/fault_cones.log; then \
 		grep "solver found" $(ECO_CHECK_DIR)/fault_cones.log; echo "the cone search reports the planted fault"; \
 	else echo "the cone search missed the planted fault"; exit 1; fi
+
+# The new bench runs must fail on two wrong versions of the patched RTL: a rule on the new count's
+# low bits alone, and a SHIFT that is judged a cycle late after a write.
+INT_RATE_FAULTS := new_bits late_shift
+test-int-rate-runs: $(ECO_TREE)/applied
+	@for fault in $(INT_RATE_FAULTS); do \
+		folder=$(ECO_CHECK_DIR)/int_rate_$$fault; rm -rf $$folder; mkdir -p $$folder; \
+		cp -r $(ECO_TREE)/rtl $$folder/; \
+		patch -s -p1 -d $$folder < tests/cases/int_rate_$$fault.patch || exit 1; \
+		$(call bench_compile,ric_tb,$$folder/obj) $(KIT_CELL_MODELS) $(addprefix $$folder/,$(RTL_FILES)) tb/models/*.v \
+			$(addprefix $(ECO_TREE)/,$(BENCH_FILES)) > $$folder/build.log 2>&1 || { tail -5 $$folder/build.log; exit 1; }; \
+		$$folder/obj/ric_tb +test=int_rate +pclk_ns=400 +period_ns=12.5 > $$folder/int_rate.log 2>&1; \
+		if grep -q "^BENCH PASS" $$folder/int_rate.log && ! grep -q "BENCH FAIL" $$folder/int_rate.log; then \
+			echo "the int_rate run missed the $$fault fault"; exit 1; \
+		fi; grep -m 1 -E "ERROR|FAIL" $$folder/int_rate.log; \
+	done; echo "the int_rate run rejects every fault: $(INT_RATE_FAULTS)"
 
 eco-frozen-table: $(ECO_BUILD)/final.odb
 	python3 flow/eco_frozen.py $(ECO_BUILD) $(BUILD_DIR)/final.def signoff/ric_eco.frozen.toml
