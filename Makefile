@@ -713,3 +713,8 @@ eco-check-gates: $(ECO_TREE)/applied
 .PHONY: eco-handoff
 eco-handoff: $(ECO_BUILD)/final.gds
 	@$(eco_make) $(ECO_BUILD)/reports/handoff_check.rpt
+
+# The routed picture of the README shows the latest release, the ECO's layout.
+.PHONY: eco-picture-routed
+eco-picture-routed: $(ECO_BUILD)/final.odb
+	@$(eco_make) picture-routed
