@@ -14,3 +14,18 @@ ric,setup_slack_ns,0.798344
 ric,synth_cells,25296
 ric,timed_endpoints,30035
 ric,wire_length_um,1.51368e+06
+ric_eco,bench_cycles,12516
+ric_eco,bench_throughput_msps,19.64
+ric_eco,cell_area_um2,354404
+ric_eco,core_area_um2,4.86826e+06
+ric_eco,die_area_um2,4.95628e+06
+ric_eco,excepted_endpoints,5848
+ric_eco,exceptions,12
+ric_eco,hold_slack_ns,0.111431
+ric_eco,max_delays_ns,12.5
+ric_eco,period_ns,12.5
+ric_eco,power_mw,98.2238
+ric_eco,setup_slack_ns,0.798344
+ric_eco,synth_cells,25484
+ric_eco,timed_endpoints,30059
+ric_eco,wire_length_um,1.54353e+06
