@@ -21,3 +21,7 @@ release_attempt_013e6c6,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--rele
 release_attempt_bc5ce9e,signoff,,,,,,,ERROR: files written by a stopped run,release_1_0.rst
 release_1_0,signoff,0.798,0.000,0.119,0,0,4868257,full: PASS (--release),release_1_0.rst
 mutant_survivors,rtl,,,,,,,not a layout run,mutant_survivors.rst
+eco_without_repair,eco routed,0.798,0.000,0.118,0,0,4868257,partial: electrical FAIL (389 slew pins at ss),eco_release_1_1.rst
+eco_repair_before_route,eco routed,,,,0,0,4868257,not run: 17089 nets routed again,eco_release_1_1.rst
+eco_repair_after_route,eco routed,0.798,0.000,0.111,0,0,4868257,partial: PASS (frozen equiv slack clocks electrical placement routing antenna),eco_release_1_1.rst
+eco_record_2979898,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS (--record),eco_release_1_1.rst
