@@ -450,12 +450,21 @@ unit:
 	BUILD_DIR=$(abspath $(UNIT_DIR))/coder tests/unit/run_ric_coder.sh
 
 # continuous integration
-# Sources and bench first, then the flow through placement with its own checks. Each step stops the
-# run on a failure, and the last line counts the steps.
-CI_STEPS := ci-model ci-unit ci-signoff ci-eco ci-flow ci-equivalence ci-early ci-checks
-.PHONY: ci $(CI_STEPS)
-ci: $(CI_STEPS)
+# Two lanes side by side: the sign-off command's bench, coverage and mutants checks of both
+# configurations in one; the model, the unit tests and the flow through placement with its own checks
+# in the other. Each lane's steps run in order and stop the lane on a failure; each lane's output is
+# printed whole when it ends, and the last line counts the steps.
+CI_BENCH_STEPS := ci-signoff ci-eco
+CI_FLOW_STEPS := ci-model ci-unit ci-flow ci-equivalence ci-early ci-checks
+CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
+.PHONY: ci ci-lane-bench ci-lane-flow $(CI_STEPS)
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-lane-bench ci-lane-flow
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+ci-lane-bench:
+	$(MAKE) $(CI_BENCH_STEPS)
+ci-lane-flow:
+	$(MAKE) $(CI_FLOW_STEPS)
 
 ci-model:
 	python3 model/gen_tables.py --check
