@@ -4,7 +4,8 @@ Release 1.1 ECO
 The ECO of release 1.1 adds the INT_RATE register to release 1.0's final database (specification,
 Release 1.1 ECO). The figures below come from the clean clone of 2979898 in which the ECO's figures were recorded with
 ``--record``. The ECO stages gave the same final DEF, byte for byte, in the working tree and in that
-clone, and again in the release run of release 1.1 (run record Release 1.1).
+clone, and the release run of release 1.1 gave the same value for every recorded figure (run record
+Release 1.1).
 
 The patch
 ---------

@@ -25,3 +25,6 @@ eco_without_repair,eco routed,0.798,0.000,0.118,0,0,4868257,partial: electrical 
 eco_repair_before_route,eco routed,,,,0,0,4868257,not run: 17089 nets routed again,eco_release_1_1.rst
 eco_repair_after_route,eco routed,0.798,0.000,0.111,0,0,4868257,partial: PASS (frozen equiv slack clocks electrical placement routing antenna),eco_release_1_1.rst
 eco_record_2979898,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS (--record),eco_release_1_1.rst
+release_attempt_2979898,signoff,,,,,,,ERROR: ric_eco run with --release and --record together (ric PASS),release_1_1.rst
+release_attempt_a960b6e,signoff,,,,,,,not ended: stopped with the machine,release_1_1.rst
+release_1_1,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release),release_1_1.rst
