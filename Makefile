@@ -476,11 +476,13 @@ ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion c
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
-# release 1.1: the patched model's tests, and the ECO configuration's lock, design and bench checks
+# release 1.1: the patched model's tests, the ECO configuration's lock, design and bench checks, and
+# the int_rate run on two wrong versions of the patched RTL
 ci-eco:
 	$(MAKE) eco-tree
 	cd $(ECO_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j 8
+	$(MAKE) test-int-rate-runs
 
 ci-flow:
 	$(MAKE) place check-floorplan test-floorplan-check

@@ -52,7 +52,7 @@ Closed: the specification, the reference model, the RTL (frozen at release 1.0),
 
 Open: nothing is pending. Sign-off's mutants check passes with three survivors that only the project's own checks answer (above).
 
-Left out by the checks, as each run record says: the SRAMs' timing, power and drop rest on a typical-only view and are estimates; density rules and metal fill; scan capture, which no equivalence proof covers; and the double spacing of the clock nets, which only the project's own report measures. For the ECO: the scope of the cone search (u_regs and u_cdc only) rests on an argument in the specification, not a proof, and the equivalence checks of the whole final netlist against the patched RTL are what show the patch complete; the clock gate rules run on the patched RTL leave out the registers run; the ECO's own bad-input tests (`make test-eco-cones`, `make test-eco-frozen-check`, `make test-int-rate-runs`) are not in CI; and why a repair before routing made the router route half the nets again was not found (run record Release 1.1 ECO, Earlier attempts).
+Left out by the checks, as each run record says: the SRAMs' timing, power and drop rest on a typical-only view and are estimates; density rules and metal fill; scan capture, which no equivalence proof covers; and the double spacing of the clock nets, which only the project's own report measures. For the ECO: the scope of the cone search (u_regs and u_cdc only) rests on an argument in the specification, not a proof, and the equivalence checks of the whole final netlist against the patched RTL are what show the patch complete; the clock gate rules run on the patched RTL leave out the registers run; two of the ECO's own bad-input tests (`make test-eco-cones`, `make test-eco-frozen-check`) need the routed layout and are not in CI; and why a repair before routing made the router route half the nets again was not found (run record Release 1.1 ECO, Earlier attempts).
 
 ## Building and testing
 
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The other runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests and `signoff run signoff/ric_eco.toml --only lock,design,bench`. It took 13.6 minutes in a fresh clone of `47b56ed` with an empty HOME, beside a release run on the same machine.
+It runs two lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The other runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests, `signoff run signoff/ric_eco.toml --only lock,design,bench` and `make test-int-rate-runs`. It took 13.6 minutes in a fresh clone of `47b56ed` with an empty HOME, beside a release run on the same machine.
 
 `make gds` builds release 1.0's layout to GDS in `build/ric/`. `make eco-gds` builds it and then runs the ECO stages on its final database into `build/ric_eco/`, a database a stage; `make eco-tree` alone applies the patches. `make signoff` builds both layouts and runs the sign-off command on both configurations and the project's own checks on both layouts (`make eco-checks` for the ECO's), and fails if any fails (103 minutes from an empty build folder in the release run of release 1.1, with CI sharing the machine for part of it); `make signoff SIGNOFF_FLAGS=--release` holds both to the release bars. `make handoff` writes the views for chip integration of both releases (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and `build/ric_eco/handoff/`, and reads each one back. The ECO's bad-input tests are `make test-eco-cones` (the cone search finds a planted change), `make test-eco-frozen-check` (the frozen table check rejects a table without a swept cell) and `make test-int-rate-runs` (the int_rate run fails on two wrong versions of the patched RTL).
 
