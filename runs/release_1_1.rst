@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``ric`` is commit ff457fd: release 1.0's signed-off layout with the INT_RATE
+Release 1.1 of ``ric`` is commit d0f95ea: release 1.0's signed-off layout with the INT_RATE
 register added as an ECO (specification, Release 1.1 ECO; run record Release 1.1 ECO), with the
 views of both releases for chip integration. Release 1.0 (commit bc5ce9e) still builds from it with
 ``make gds``.
@@ -9,12 +9,13 @@ views of both releases for chip integration. Release 1.0 (commit bc5ce9e) still 
 Run
 ---
 
-In a fresh clone of ff457fd, with an empty build folder and the locked limits beside it, the release
-run was ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``, on 2026-12-21 from 10:31
-to 12:27 UTC. ``make signoff`` built release 1.0 and the ECO from the checkout, ran the sign-off
+In a fresh clone of d0f95ea, with an empty build folder and the locked limits beside it, the release
+run was ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``, on 2026-12-21 from 12:35
+to 14:09 UTC. ``make signoff`` built release 1.0 and the ECO from the checkout, ran the sign-off
 command with the release bars on both configurations and the project's checks on both layouts, and
-took 103 minutes; each sign-off run ended with its DRC check, 43 minutes after it began. Two CI runs shared the machine for its first 37
-minutes. ``make handoff`` took 13 minutes. The sign-off command ended::
+took 84 minutes; the sign-off runs ended with their DRC checks, 30 and 40 minutes after they began.
+A CI run shared the machine for the first 13 minutes. ``make handoff`` took 10 minutes. The
+sign-off command ended::
 
    SIGNOFF PASS ric: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS ric_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -41,25 +42,26 @@ planted swap of two gate inputs, the frozen table check rejected a table without
 int_rate run failed on both wrong versions of the patched RTL, and the hand-off read-back rejected
 its four bad inputs.
 
-CI
---
-
-``.ci/run`` passed in a fresh clone of ff457fd with an empty HOME (8 steps passed and 0 failed),
-but took 21.6 minutes beside the release run, over the limit of 20. Commit 47b56ed then made CI run
-its two lanes side by side (the sign-off command's bench, coverage and mutants checks of both
-configurations beside the model, unit tests and flow); it changes only the ``ci`` target, which the
-release run does not use. ``.ci/run`` passed in a fresh clone of 47b56ed with an empty HOME, 8 steps
-passed and 0 failed, in 13.6 minutes, again beside the release run.
+``.ci/run`` passed in another fresh clone of d0f95ea with an empty HOME, beside the release run:
+8 steps passed and 0 failed, in 13.2 minutes.
 
 Earlier attempts
 ----------------
 
-An earlier release run, at 2979898, gave ``SIGNOFF PASS`` for release 1.0 with the release bars, but
-ran the ECO's configuration with ``--release`` and ``--record`` together, which the command refuses
-(``SIGNOFF ERROR``: a release compares figures with the record, which is written in a run of its
-own). Its project checks and hand-off passed. The ECO's figures were then recorded in a run of their
-own in the same clone, and a960b6e commits them. A release run at a960b6e was stopped with the
-machine before it ended and gave no verdict.
+The release run before this one, at ff457fd (10:31 to 12:27 UTC the same day), passed in the same
+way: ``SIGNOFF PASS`` on both configurations with the release bars, every project check, the
+hand-off and the four bad-input tests. Its ECO's final DEF was identical, byte for byte, to this
+run's, and so were its views but for the GDS and the clock layer report. CI passed on that commit
+too, but took 21.6 minutes in one lane beside the release run, over the limit of 20. Commit 47b56ed
+made CI run its two lanes side by side, and d0f95ea added ``make test-int-rate-runs`` to CI; neither
+changes what the release run runs, and this run was made so that one commit carries both.
+
+The release run before that, at 2979898, gave ``SIGNOFF PASS`` for release 1.0 with the release
+bars, but ran the ECO's configuration with ``--release`` and ``--record`` together, which the command
+refuses (``SIGNOFF ERROR``: a release compares figures with the record, which is written in a run of
+its own). Its project checks and hand-off passed. The ECO's figures were then recorded in a run of
+their own in the same clone, and a960b6e commits them. A release run at a960b6e was stopped with
+the machine before it ended and gave no verdict.
 
 Targets against results
 -----------------------
@@ -99,10 +101,10 @@ Views
 
 The digests of release 1.1's views, from ``SHA256SUMS`` in ``build/ric_eco/handoff/``::
 
-   1e8ac029565dea6a0c133bf3e35121cd349b4f9cadf4e7b0d35324e574f52aee  ric.gds
+   cb95f6dd8ed622dc18d92eedad3fef174db81c09fb53baaa89514e58d3be52ef  ric.gds
    b88bf6b97e1d667213efe6895173bd53e6fc2d06e0a80342387b59a220c375b9  ric.lef
    a44bb69b18bf1cbef5e78d54bccf3d632dc4baa7ff74156556dfa90b31e70e54  ric.v
-   e7b51bd6e8684d4005bae3c06e7df8806e85e4043901015d9b39c8f6f0c92afc  ric_clock_layers.rpt
+   15b4ea9ab4edb27f7b76a37a7d634119478d8eacafd5edc4df9ebe630e5ce92c  ric_clock_layers.rpt
    8282fe5404d42c3b322e547a64f130e11e696d490a92e15aa1b9d82d4b25822a  ric_ff_n40C_1v95.lib
    1dda4d5edec69f3aea5a61ebf3960c665acd9cd87906f5036e0b209374a8bb42  ric_ff_n40C_1v95.spef
    ef8709f042feb6d48445a82f47039a0a42932783f550f82883a9b40a7d3d8d4b  ric_func.sdc
@@ -136,4 +138,5 @@ What the run did not check
 - The scope of the ECO's cone search (u_regs and u_cdc) rests on the argument in the specification;
   the equivalence checks of the whole final netlist against the patched RTL are what show the patch
   complete.
-- The ECO's bad-input tests ran after the release run, not in CI.
+- Two of the ECO's bad-input tests (``make test-eco-cones``, ``make test-eco-frozen-check``) need
+  the routed layout; they ran after the release run, and CI does not run them.

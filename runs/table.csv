@@ -27,4 +27,5 @@ eco_repair_after_route,eco routed,0.798,0.000,0.111,0,0,4868257,partial: PASS (f
 eco_record_2979898,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS (--record),eco_release_1_1.rst
 release_attempt_2979898,signoff,,,,,,,ERROR: ric_eco run with --release and --record together (ric PASS),release_1_1.rst
 release_attempt_a960b6e,signoff,,,,,,,not ended: stopped with the machine,release_1_1.rst
+release_attempt_ff457fd,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release); CI 21.6 min,release_1_1.rst
 release_1_1,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release),release_1_1.rst

@@ -10,11 +10,11 @@ The final layout of release 1.1 (`make eco-picture-routed`): release 1.0's layou
 
 **Release 1.0** is commit `bc5ce9e`: the signed-off layout of the RTL frozen at `8f77f61`, in the outline fixed at RTL freeze, with the views for chip integration. In a fresh clone of that commit, beside the locked limits and with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` with nothing open, every project check passed, and `make handoff` wrote every view and read each one back. `.ci/run` passed in another fresh clone, of `4a899ff`, which adds the release record to it. The run, the digests of the views and what it did not check are in the run record Release 1.0 (`runs/release_1_0.rst`).
 
-**Release 1.1** is commit `ff457fd`. It adds the INT_RATE register at 0x028: INT_STATUS.PACKET is set once every 2^SHIFT packets instead of at every status transfer that sees PACKETS change, and ID reads 0x52494302 (interface, Registers and Packet interrupt rate). With INT_RATE at its reset value 0 the interrupt behaves as in release 1.0. It is a functional ECO on release 1.0's final database (specification, Release 1.1 ECO): release 1.0's RTL, testbench, model and scripts stay as released, so `make gds` still builds release 1.0, and release 1.1's RTL, model and testbench changes are the patches in `eco/`, which make applies to a copy of the tree under `build/eco`. The ECO has its own sign-off configuration, `signoff/ric_eco.toml`, with the same limits, a frozen table of the start cells it may remove or add to a clock tree, and its own goals. Nothing changes at the pins: the outline, pins and abstract are release 1.0's. The integration notes (section Release 1.1) say what changes for the chip: the register map, the netlists, parasitics and timing views. In a fresh clone of `ff457fd` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built both layouts and gave `SIGNOFF PASS` on both configurations with nothing open, every project check passed on both layouts, and `make handoff` wrote the views of both releases and read each one back. `.ci/run` passed in a fresh clone of `47b56ed`, which changes only the `ci` target so that its two lanes run side by side (in one lane it had passed at `ff457fd` but took 21.6 minutes). The release run, the digests of both releases' views and what it did not check are in the run record Release 1.1 (`runs/release_1_1.rst`), and the ECO itself in the run record Release 1.1 ECO (`runs/eco_release_1_1.rst`).
+**Release 1.1** is commit `d0f95ea`. It adds the INT_RATE register at 0x028: INT_STATUS.PACKET is set once every 2^SHIFT packets instead of at every status transfer that sees PACKETS change, and ID reads 0x52494302 (interface, Registers and Packet interrupt rate). With INT_RATE at its reset value 0 the interrupt behaves as in release 1.0. It is a functional ECO on release 1.0's final database (specification, Release 1.1 ECO): release 1.0's RTL, testbench, model and scripts stay as released, so `make gds` still builds release 1.0, and release 1.1's RTL, model and testbench changes are the patches in `eco/`, which make applies to a copy of the tree under `build/eco`. The ECO has its own sign-off configuration, `signoff/ric_eco.toml`, with the same limits, a frozen table of the start cells it may remove or add to a clock tree, and its own goals. Nothing changes at the pins: the outline, pins and abstract are release 1.0's. The integration notes (section Release 1.1) say what changes for the chip: the register map, the netlists, parasitics and timing views. In a fresh clone of `d0f95ea` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built both layouts and gave `SIGNOFF PASS` on both configurations with nothing open, every project check passed on both layouts, and `make handoff` wrote the views of both releases and read each one back. `.ci/run` passed in another fresh clone of `d0f95ea`. The release run, the digests of both releases' views and what it did not check are in the run record Release 1.1 (`runs/release_1_1.rst`), and the ECO itself in the run record Release 1.1 ECO (`runs/eco_release_1_1.rst`).
 
 ## Targets and results
 
-Release 1.0's figures come from its release run at `bc5ce9e`, which equal those of the sign-off run of `577be7e` that moved the outline (run record Fixed outline at the origin). Release 1.1's come from the release run at `ff457fd` (run record Release 1.1), which equal those that the ECO configuration's record run wrote at `2979898` (run record Release 1.1 ECO). Sign-off timing is at ss_100C_1v60 with 5% OCV and the 4% aging derate for setup, and at every corner for hold, with the SRAMs' typical-only view derated by 10% (their figures are estimates). Clock insertion and skew come from the project's clock report (`make report-clock`, `make eco-report-clock`), the double width and spacing of the clock nets from its clock layer report.
+Release 1.0's figures come from its release run at `bc5ce9e`, which equal those of the sign-off run of `577be7e` that moved the outline (run record Fixed outline at the origin). Release 1.1's come from the release run at `d0f95ea` (run record Release 1.1), which equal those that the ECO configuration's record run wrote at `2979898` (run record Release 1.1 ECO). Sign-off timing is at ss_100C_1v60 with 5% OCV and the 4% aging derate for setup, and at every corner for hold, with the SRAMs' typical-only view derated by 10% (their figures are estimates). Clock insertion and skew come from the project's clock report (`make report-clock`, `make eco-report-clock`), the double width and spacing of the clock nets from its clock layer report.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
@@ -60,9 +60,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The other runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests, `signoff run signoff/ric_eco.toml --only lock,design,bench` and `make test-int-rate-runs`. It took 13.6 minutes in a fresh clone of `47b56ed` with an empty HOME, beside a release run on the same machine.
+It runs two lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, sees the packetizer's region assertion fire on a short region, takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The other runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests, `signoff run signoff/ric_eco.toml --only lock,design,bench` and `make test-int-rate-runs`. It took 13.2 minutes in a fresh clone of `d0f95ea` with an empty HOME, beside a release run on the same machine.
 
-`make gds` builds release 1.0's layout to GDS in `build/ric/`. `make eco-gds` builds it and then runs the ECO stages on its final database into `build/ric_eco/`, a database a stage; `make eco-tree` alone applies the patches. `make signoff` builds both layouts and runs the sign-off command on both configurations and the project's own checks on both layouts (`make eco-checks` for the ECO's), and fails if any fails (103 minutes from an empty build folder in the release run of release 1.1, with CI sharing the machine for part of it); `make signoff SIGNOFF_FLAGS=--release` holds both to the release bars. `make handoff` writes the views for chip integration of both releases (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and `build/ric_eco/handoff/`, and reads each one back. The ECO's bad-input tests are `make test-eco-cones` (the cone search finds a planted change), `make test-eco-frozen-check` (the frozen table check rejects a table without a swept cell) and `make test-int-rate-runs` (the int_rate run fails on two wrong versions of the patched RTL).
+`make gds` builds release 1.0's layout to GDS in `build/ric/`. `make eco-gds` builds it and then runs the ECO stages on its final database into `build/ric_eco/`, a database a stage; `make eco-tree` alone applies the patches. `make signoff` builds both layouts and runs the sign-off command on both configurations and the project's own checks on both layouts (`make eco-checks` for the ECO's), and fails if any fails (84 minutes from an empty build folder in the release run of release 1.1, with CI sharing the machine for part of it); `make signoff SIGNOFF_FLAGS=--release` holds both to the release bars. `make handoff` writes the views for chip integration of both releases (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, and the clock layer report) to `build/ric/handoff/` and `build/ric_eco/handoff/`, and reads each one back. The ECO's bad-input tests are `make test-eco-cones` (the cone search finds a planted change), `make test-eco-frozen-check` (the frozen table check rejects a table without a swept cell) and `make test-int-rate-runs` (the int_rate run fails on two wrong versions of the patched RTL).
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, the Z3 solver's Python module for the ECO's cone search, KLayout, ImageMagick for the routed picture, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check compares `signoff/ric.limits.toml` with the team's locked copy of the limits, which must stand beside the checkout, and fails without it. `build/` is a scratch folder and is never committed.
 
