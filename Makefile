@@ -361,7 +361,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff
+handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -476,13 +476,15 @@ ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion c
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
-# release 1.1: the patched model's tests, the ECO configuration's lock, design and bench checks, and
-# the int_rate run on two wrong versions of the patched RTL
+# releases 1.1 and 1.2: the patched model's tests, the ECO configuration's lock, design and bench
+# checks, the int_rate run on two wrong versions of the patched RTL, and the power ECO
+# configuration's lock and design checks
 ci-eco:
 	$(MAKE) eco-tree
 	cd $(ECO_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j 8
 	$(MAKE) test-int-rate-runs
+	signoff run signoff/ric_power.toml --only lock,design --out build/signoff-ci-power -j 8
 
 ci-flow:
 	$(MAKE) place check-floorplan test-floorplan-check
@@ -514,18 +516,21 @@ check-sources: $(BUILD_DIR)/final.odb
 	@python3 flow/power_sources.py $(BUILD_DIR)/final.def signoff/ric.sources.toml --check
 
 # sign-off
-# Release 1.0 from synthesis to GDS and the ECO of release 1.1 on it, then for each the sign-off
-# command and the project's own checks on the same layout; the clock gate rules and the two proofs
-# run on the RTL. Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to
-# both runs of the sign-off command, ECO_SIGNOFF_FLAGS to the ECO's alone.
+# Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it and the power ECO of release 1.2
+# on that, then for each the sign-off command and the project's own checks on the same layout; the
+# clock gate rules and the two proofs run on the RTL. Every step runs, and the target fails if any of
+# them failed. SIGNOFF_FLAGS go to every run of the sign-off command, ECO_SIGNOFF_FLAGS to the ECO's
+# alone and POWER_SIGNOFF_FLAGS to the power ECO's alone.
 SIGNOFF_OUT := build/signoff/ric
 ECO_SIGNOFF_OUT := build/signoff/ric_eco
+POWER_SIGNOFF_OUT := build/signoff/ric_power
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
+POWER_SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
 .PHONY: signoff
-signoff: gds eco-gds
+signoff: gds eco-gds power-gds
 	@status=0; \
 	signoff run signoff/ric.toml --out $(SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -534,6 +539,10 @@ signoff: gds eco-gds
 	done; \
 	signoff run signoff/ric_eco.toml --out $(ECO_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	signoff run signoff/ric_power.toml --out $(POWER_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(POWER_SIGNOFF_FLAGS) || status=1; \
+	for check in $(POWER_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
@@ -729,3 +738,131 @@ eco-handoff: $(ECO_BUILD)/final.gds
 .PHONY: eco-picture-routed
 eco-picture-routed: $(ECO_BUILD)/final.odb
 	@$(eco_make) picture-routed
+
+# release 1.2
+# The power ECO resizes release 1.1's clock network in place on its final database: the list stage
+# chooses each clock cell's size on the extracted start, the resize stage swaps the masters in place,
+# and the route, balance and hold stages route again only the nets that they touch. Release 1.0's
+# clock spacing and finish stages follow unchanged, in the power ECO's own build folder.
+POWER_BUILD := build/ric_power
+POWER_START := $(ECO_BUILD)/final.odb
+POWER_COMMON := flow/config.tcl flow/power_config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+power_layout = mkdir -p $(POWER_BUILD)/logs && POWER_START=$(POWER_START) $(call layout_command,$(1))
+.PHONY: power-list power-resize power-route power-final power-gds
+$(POWER_BUILD)/%.odb: private BUILD_DIR := $(POWER_BUILD)
+$(POWER_BUILD)/power_list.tsv: private BUILD_DIR := $(POWER_BUILD)
+
+$(eval $(call content_hash,power_list,flow/power_list.tcl $(POWER_COMMON) $(POWER_START)))
+$(POWER_BUILD)/power_list.tsv: $(HASH_DIR)/power_list
+	$(call timed,power_list,$(call power_layout,flow/power_list.tcl))
+power-list: $(POWER_BUILD)/power_list.tsv
+
+$(eval $(call content_hash,power_resize,flow/power_resize.tcl $(POWER_COMMON) $(POWER_BUILD)/power_list.tsv $(POWER_START)))
+$(POWER_BUILD)/resized.odb: $(HASH_DIR)/power_resize
+	$(call timed,power_resize,$(call power_layout,flow/power_resize.tcl))
+power-resize: $(POWER_BUILD)/resized.odb
+
+$(eval $(call content_hash,power_route,flow/power_route.tcl $(POWER_COMMON) $(POWER_BUILD)/resized.odb))
+$(POWER_BUILD)/power_routed.odb: $(HASH_DIR)/power_route
+	$(call timed,power_route,$(call power_layout,flow/power_route.tcl))
+power-route: $(POWER_BUILD)/power_routed.odb
+
+$(eval $(call content_hash,power_balance,flow/power_balance.tcl flow/clock_trace.tcl $(POWER_COMMON) $(POWER_BUILD)/power_routed.odb))
+$(POWER_BUILD)/power_balanced.odb: $(HASH_DIR)/power_balance
+	$(call timed,power_balance,$(call power_layout,flow/power_balance.tcl))
+
+$(eval $(call content_hash,power_hold,flow/power_hold.tcl $(POWER_COMMON) $(POWER_BUILD)/power_balanced.odb))
+$(POWER_BUILD)/power_held.odb: $(HASH_DIR)/power_hold
+	$(call timed,power_hold,$(call power_layout,flow/power_hold.tcl))
+
+$(eval $(call content_hash,power_antennas,flow/power_antennas.tcl $(POWER_COMMON) $(POWER_BUILD)/power_held.odb))
+$(POWER_BUILD)/balanced.odb: $(HASH_DIR)/power_antennas
+	$(call timed,power_antennas,$(call power_layout,flow/power_antennas.tcl))
+
+# release 1.0's clock spacing and finish stages, unchanged
+$(eval $(call content_hash,power_spacing,flow/eco.tcl flow/report_clock_layers.tcl $(POWER_COMMON) $(POWER_BUILD)/balanced.odb))
+$(POWER_BUILD)/eco.odb: $(HASH_DIR)/power_spacing
+	$(call timed,power_spacing,$(call power_layout,flow/eco.tcl))
+
+$(eval $(call content_hash,power_final,flow/finish.tcl $(POWER_COMMON) $(POWER_BUILD)/eco.odb))
+$(POWER_BUILD)/final.odb: $(HASH_DIR)/power_final
+	$(call timed,power_final,$(call power_layout,flow/finish.tcl))
+power-final: $(POWER_BUILD)/final.odb
+
+$(eval $(call content_hash,power_gds,flow/gds.py $(POWER_BUILD)/final.odb))
+$(POWER_BUILD)/final.gds: $(HASH_DIR)/power_gds
+	$(call timed,power_gds,BUILD_DIR=$(POWER_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
+power-gds: $(POWER_BUILD)/final.gds
+
+# power estimate
+# The start's power by class, before and after the list's sizes, at the typical corner with the
+# activity of release 1.1's sign-off workload. It reads that run's activity and stops without it.
+POWER_ACTIVITY ?= build/signoff/ric_eco/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate: $(POWER_BUILD)/power_list.tsv
+	@POWER_DEF=$(ECO_BUILD)/final.def POWER_SPEF=$(POWER_BUILD)/start_typical.spef POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		POWER_LISTS="$(POWER_BUILD)/power_list.tsv $(POWER_LISTS_MORE)" POWER_REPORT=$(POWER_BUILD)/reports/power_estimate$(POWER_ESTIMATE_NAME).rpt \
+		BUILD_DIR=$(POWER_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) openroad -no_init -exit flow/power_estimate.tcl \
+		> $(POWER_BUILD)/logs/power_estimate$(POWER_ESTIMATE_NAME).log 2>&1 \
+		|| { tail -5 $(POWER_BUILD)/logs/power_estimate$(POWER_ESTIMATE_NAME).log; exit 1; }
+	@cat $(POWER_BUILD)/reports/power_estimate$(POWER_ESTIMATE_NAME).rpt
+
+# checks of the power ECO's layout
+# The project's own checks of release 1.0, run again on the power ECO's final database. Its RTL is
+# release 1.1's patched RTL, whose X check and clock gate rules are the ECO's. The equivalence check
+# compares the final netlist with release 1.1's synthesized netlist and patched RTL.
+POWER_CHECK_DIR := build/checks/power
+power_make = $(MAKE) --no-print-directory BUILD_DIR=$(POWER_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) ECO_START=$(ECO_START) \
+	-o $(POWER_BUILD)/final.odb -o $(POWER_BUILD)/final.def -o $(POWER_BUILD)/final.gds \
+	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
+POWER_OWN_CHECKS := power-check-frozen power-check-sources power-check-floorplan power-check-scan eco-check-xprop \
+	power-report-clock power-report-clock-layers power-check-equivalence eco-check-gates
+.PHONY: power-checks power-check-frozen test-power-frozen-check power-check-sources power-check-floorplan \
+	power-check-scan power-report-clock power-report-clock-layers power-check-equivalence power-frozen-table
+power-checks: $(POWER_OWN_CHECKS)
+
+# The committed [frozen] table must list the cells that the clock spacing stage moved.
+power-check-frozen: $(POWER_BUILD)/final.odb
+	@python3 flow/power_frozen.py $(POWER_BUILD) $(ECO_BUILD)/final.def signoff/ric_power.frozen.toml --check
+
+# The check must reject a table without the first moved cell.
+test-power-frozen-check: $(POWER_BUILD)/final.odb
+	@mkdir -p $(POWER_CHECK_DIR)
+	@sed '0,/^  "/{/^  "/d}' signoff/ric_power.frozen.toml > $(POWER_CHECK_DIR)/frozen_without_cell.toml
+	@if python3 flow/power_frozen.py $(POWER_BUILD) $(ECO_BUILD)/final.def $(POWER_CHECK_DIR)/frozen_without_cell.toml --check; then \
+		echo "the frozen table check missed a table without a moved cell"; exit 1; \
+	fi; echo "the frozen table check rejects a table without a moved cell"
+
+power-frozen-table: $(POWER_BUILD)/final.odb
+	python3 flow/power_frozen.py $(POWER_BUILD) $(ECO_BUILD)/final.def signoff/ric_power.frozen.toml
+
+power-check-sources: $(POWER_BUILD)/final.odb
+	@$(power_make) check-sources
+
+power-check-floorplan: $(POWER_BUILD)/final.odb
+	@ln -sf final.odb $(POWER_BUILD)/placed.odb
+	@CHECK_STAGE=placed $(call power_layout,flow/check_floorplan.tcl) > $(POWER_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(POWER_BUILD)/logs/check_placed.log | sed "s/^/power final: /"; exit $$status
+power-check-floorplan: private BUILD_DIR := $(POWER_BUILD)
+
+power-check-scan: $(POWER_BUILD)/final.odb
+	@$(power_make) check-scan SCAN_DIR=$(POWER_CHECK_DIR)/scan SCAN_DATABASE=$(POWER_BUILD)/final.odb
+
+power-report-clock: $(POWER_BUILD)/final.odb
+	@$(power_make) report-clock
+
+power-report-clock-layers: $(POWER_BUILD)/final.odb
+	@$(power_make) report-clock-layers
+
+power-check-equivalence: $(POWER_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	@$(eco_make) -o $(POWER_BUILD)/final.odb check-equivalence RTL_FILES="$(ECO_RTL)" EQUIV_DATABASE=$(POWER_BUILD)/final.odb \
+		EQUIV_DIR=build/equiv_power
+
+# hand-off views of the power ECO's layout, written and read back as release 1.0's are
+.PHONY: power-handoff power-picture-routed
+power-handoff: $(POWER_BUILD)/final.gds
+	@$(power_make) $(POWER_BUILD)/reports/handoff_check.rpt
+
+# The routed picture of the README shows the latest release, the power ECO's layout.
+power-picture-routed: $(POWER_BUILD)/final.odb
+	@$(power_make) picture-routed

@@ -1,0 +1,25 @@
+# release 1.2 power ECO on release 1.1's final database
+set_thread_count $threads
+
+# The typical corner times the slews that sign-off holds at the registers' clock pins.
+set corners {
+    typical sky130_fd_sc_hd__tt_025C_1v80.lib
+    slow sky130_fd_sc_hd__ss_100C_1v60.lib
+    fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+dict set extraction_rules typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# sizes, smallest first
+# A leaf or gate takes the smallest size whose clock-pin slews stay 10% inside sign-off's 150 ps at
+# the typical corner, and within 0.45 ns at the slow one.
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set slew_typical_limit 0.135
+set slew_slow_limit 0.45
+
+# The trunk and the balancing pads keep their sizes.
+set trunk_pattern {^clk_(root|trunk_\d+)$}
+set pad_pattern {^clk_pad_\d+$}
+
+# A data cell is sized down only where every pin keeps this much setup slack at the slow corner.
+set data_slack_least 0.3
