@@ -817,7 +817,7 @@ power_make = $(MAKE) --no-print-directory BUILD_DIR=$(POWER_BUILD) MACRO_VIEWS=$
 	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 POWER_OWN_CHECKS := power-check-frozen power-check-sources power-check-floorplan power-check-scan eco-check-xprop \
 	power-report-clock power-report-clock-layers power-check-equivalence eco-check-gates
-.PHONY: power-checks power-check-frozen test-power-frozen-check power-check-sources power-check-floorplan \
+.PHONY: power-checks power-check-frozen test-power-frozen-check test-power-places-check power-check-sources power-check-floorplan \
 	power-check-scan power-report-clock power-report-clock-layers power-check-equivalence power-frozen-table
 power-checks: $(POWER_OWN_CHECKS)
 
@@ -832,6 +832,20 @@ test-power-frozen-check: $(POWER_BUILD)/final.odb
 	@if python3 flow/power_frozen.py $(POWER_BUILD) $(ECO_BUILD)/final.def $(POWER_CHECK_DIR)/frozen_without_cell.toml --check; then \
 		echo "the frozen table check missed a table without a moved cell"; exit 1; \
 	fi; echo "the frozen table check rejects a table without a moved cell"
+
+# The route stage must stop before routing when a legalization under the tie cells' padding, with no
+# cell locked, has moved start cells.
+test-power-places-check: $(POWER_BUILD)/resized.odb
+	@rm -rf $(BUILD_DIR); mkdir -p $(BUILD_DIR)
+	@ln -s $(abspath $(POWER_BUILD))/resized.odb $(abspath $(POWER_BUILD))/power_touched.txt $(BUILD_DIR)/
+	@if CHECK_EDIT=tests/cases/power_unlocked_legalization.tcl $(call layout_command,flow/power_route.tcl) \
+		> $(BUILD_DIR)/route.log 2>&1; then \
+		echo "the route stage missed start cells moved by an unlocked legalization"; exit 1; \
+	fi; \
+	if grep -m 1 "start cells changed before the route" $(BUILD_DIR)/route.log; then \
+		echo "the route stage stops when start cells moved"; \
+	else tail -5 $(BUILD_DIR)/route.log; echo "the route stage failed for another reason"; exit 1; fi
+test-power-places-check: private BUILD_DIR := $(POWER_CHECK_DIR)/places
 
 power-frozen-table: $(POWER_BUILD)/final.odb
 	python3 flow/power_frozen.py $(POWER_BUILD) $(ECO_BUILD)/final.def signoff/ric_power.frozen.toml

@@ -63,6 +63,7 @@ puts [format "%d leaves, earliest %.3f ns, target %.3f ns, latest %.3f ns" [llen
 # A leaf whose registers arrive more than pad_least before the target gets a pad at its input, as
 # release 1.0's balancing gave them. The decap and fill cells within room_reach of the input are
 # deleted first, so that the pad finds free sites beside the leaf.
+set start_places [cell_places]
 set room_reach 6.0
 set report [open $reports/power_balance.rpt w]
 set pads {}
@@ -111,6 +112,7 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
 }
@@ -129,6 +131,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+check_places $start_places [lmap pad $pads { $pad getName }]
 global_route -end_incremental
 detailed_route -output_drc $reports/power_balance_drc.rpt -or_seed $seed -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 0
 

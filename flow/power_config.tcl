@@ -23,3 +23,34 @@ set pad_pattern {^clk_pad_\d+$}
 
 # A data cell is sized down only where every pin keeps this much setup slack at the slow corner.
 set data_slack_least 0.3
+
+# Any legalization with cells unlocked, under the tie cells' padding, moves thousands of start cells,
+# and the router then routes all their nets again. Each routing stage therefore keeps every cell's
+# place and master from its start and stops before routing if a cell that it does not own differs.
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+proc check_places {start owned} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name place} $start {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            if {![regexp {__(decap|fill)_\d+$} [lindex $place 2]]} {
+                lappend changed "$name removed"
+            }
+            continue
+        }
+        if {$name ni $owned && [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $place} {
+            lappend changed "$name [lindex $place 2] at [lrange $place 0 1]"
+        }
+    }
+    if {[llength $changed]} {
+        error "[llength $changed] start cells changed before the route, first [lrange $changed 0 4]"
+    }
+}

@@ -20,14 +20,22 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/balanced_$corner.spef
 }
 
+set start_places [cell_places]
+
 # hold repair
-# Every cell is held, so the repair can only add buffers. They are legalized with every other cell
-# locked, and only their nets are routed again.
+# Every cell is held and locked, so the repair can only add buffers and its own legalization moves
+# nothing else. The buffers are then legalized with every other cell locked, and only their nets are
+# routed again.
 set held {}
+set statuses {}
 foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
+    }
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
     }
 }
 set before {}
@@ -46,16 +54,12 @@ foreach inst $held {
     $inst setDoNotTouch 0
 }
 
-set statuses {}
-foreach inst [$block getInsts] {
-    if {$inst in $buffers} continue
-    if {[$inst isPlaced] && ![$inst isFixed]} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
+foreach inst $buffers {
+    $inst setPlacementStatus PLACED
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
 }
@@ -73,6 +77,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+check_places $start_places [lmap inst $buffers { $inst getName }]
 global_route -end_incremental
 if {[llength $buffers]} {
     detailed_route -output_drc $reports/power_hold_drc.rpt -or_seed $seed -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 0

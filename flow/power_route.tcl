@@ -25,12 +25,20 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+set start_places [cell_places]
+
+# A test case may edit the design before the route.
+if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+}
+
 global_route -start_incremental
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
+check_places $start_places {}
 global_route -end_incremental
 detailed_route -output_drc $reports/power_route_drc.rpt -or_seed $seed -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 0
 
