@@ -29,3 +29,18 @@ ric_eco,setup_slack_ns,0.798344
 ric_eco,synth_cells,25484
 ric_eco,timed_endpoints,30059
 ric_eco,wire_length_um,1.54353e+06
+ric_power,bench_cycles,12516
+ric_power,bench_throughput_msps,19.64
+ric_power,cell_area_um2,349291
+ric_power,core_area_um2,4.86826e+06
+ric_power,die_area_um2,4.95628e+06
+ric_power,excepted_endpoints,5848
+ric_power,exceptions,12
+ric_power,hold_slack_ns,0.145961
+ric_power,max_delays_ns,12.5
+ric_power,period_ns,12.5
+ric_power,power_mw,94.6856
+ric_power,setup_slack_ns,0.697767
+ric_power,synth_cells,25484
+ric_power,timed_endpoints,30059
+ric_power,wire_length_um,1.54792e+06

@@ -29,3 +29,5 @@ release_attempt_2979898,signoff,,,,,,,ERROR: ric_eco run with --release and --re
 release_attempt_a960b6e,signoff,,,,,,,not ended: stopped with the machine,release_1_1.rst
 release_attempt_ff457fd,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release); CI 21.6 min,release_1_1.rst
 release_1_1,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release),release_1_1.rst
+power_first_9b8862d,signoff,0.698,0.000,0.131,0,0,4868257,full: PASS but record (no ric_power row yet); 94.684 mW,power_release_1_2.rst
+power_record_6497428,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_power (--record); 94.686 mW,power_release_1_2.rst
