@@ -127,3 +127,43 @@ The plan of release 1.1 (the INT_RATE register as an ECO on release 1.0's final 
      - low
      - The specification and the interface state the case: PACKET can be set once, with PACKETS read as 0, at any SHIFT for which the fall changes a bit at or above SHIFT.
      - bench run ``int_rate_resets`` (rst_n pulsed with a configuration transfer in flight, INT_STATUS and PACKETS checked against that statement)
+
+Review of release 1.2
+---------------------
+
+The plan of release 1.2 (power recovery by resizing release 1.1's clock network in place) was read against the requirements, the run records of releases 1.0 and 1.1, the flow's scripts and the Liberty tables. The reading added R14 to R18, and the plan was changed for each. The plan's Liberty figures, the gate copies' setup on GATE at the slow corner after downsizing, and the insertion delay after a gated leaf moves to a smaller gate and buffer were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The plan split the 98.2 mW into 35.0 mW of SRAM allowance and 63.2 mW of standard cells. Sign-off counts each SRAM at its Liberty power plus the allowance, and the eleven clocked macro ports draw about 23.6 mW more, so the standard cells draw about 39.6 mW, of which the data cells take about 3.2 mW. The planned 1 to 2 mW from downsizing data cells cannot be had.
+     - high
+     - The split is taken from sign-off's instance table with the macros apart, about 0.3 mW is expected from the data cells, and the target is set from the clock network (specification, Release 1.2 power ECO).
+     - the power ECO's run record: power by class (macros, flops, clock cells by master, data cells) before and after
+   * - R15
+     - The estimate of 3 to 5 mW from the leaves took every leaf on clkbuf_8 or every leaf on clkbuf_4 at full activity. An average leaf carries about 52 fF, beyond a clkbuf_4 at 135 ps (about 41 fF), the heavy gated groups need clkbuf_16, and the gates are shut for part of the workload. With a fifth of the leaves kept at clkbuf_16, the planned 94.0 mW ends near 95 mW.
+     - medium
+     - The target is 95.0 mW, and the estimate is made, before any resizing, from a list of every leaf and gate copy with its extracted load, its activity on the workload and the size that meets the slews.
+     - the candidate list and estimate (``make power-list``, ``make power-estimate``) in the specification and the run record, against power_mw from sign-off
+   * - R16
+     - Release 1.0's balancing step routes the whole block again after each round and legalizes with no cell locked, and its clkbuf_2 pads need room where the filled core has at most two free sites (R10). Rerun on release 1.1's database it would route all 33,032 nets, move start cells and bring back the clock spacing faults.
+     - high
+     - The power ECO has a balancing stage of its own: pads go into room cleared of decap and fill beside the leaf, with every start cell locked, and only the nets of the pads and their leaves are routed again. Hold repair works the same way.
+     - sign-off's frozen check on the power ECO's layout (placement, cells_moved and nets_rerouted within their bounds) and the clock report's skew on it
+   * - R17
+     - Resizing the gate copies and leaf buffers routes several hundred upper clock nets again. Release 1.0's first route of those nets left 11 places under the doubled spacing, and its spacing stage cleared them by moving 13 cells, so a cells_moved bound of 0 fails the frozen placement check.
+     - medium
+     - The spacing stage is the one step that may move a start cell. Each cell that it moves is a listed exception, generated from its report, and cells_moved is bounded by its count.
+     - the clock layer report on the power ECO's layout (``make power-report-clock-layers``) and the frozen table check against the stage's report (``make power-check-frozen``)
+   * - R18
+     - The frozen check compares each start cell's DEF location, the lower-left corner after orientation, but a master swap keeps the transform's origin, which for a mirrored cell is its right or top edge. A mirrored clkbuf_16 made a clkbuf_8 moves by 4.14 um and an sdlclkp_4 made an sdlclkp_1 by 1.38 um, and each counts as moved. The flow also puts a don't-touch flag on the tree's buffers, which stops a swap.
+     - medium
+     - The resize stage reads each cell's location before the swap and sets it again after, stops if any location differs, and clears the don't-touch flag for the swap.
+     - sign-off's frozen placement check and cells_moved on the power ECO's layout, with 352 of the 621 resized cells in a mirrored or turned orientation (FS, FN or S)

@@ -14,6 +14,18 @@ Release 1.1 adds the INT_RATE register at 0x028 and changes ID to 0x52494302 (in
 
 ``make handoff`` writes release 1.1's views into ``build/ric_eco/handoff/`` beside those of release 1.0, and reads them back with the same checks. The figures of release 1.1 are in the run record Release 1.1, and those below are release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power on the sustained workload by resizing release 1.1's clock network in place (specification, Release 1.2 power ECO). Function, registers, ID and the register map are release 1.1's, and nothing changes at the pins: outline, pin shapes, pin order, supply straps and the abstract are those of release 1.1. The chip sees these changes:
+
+- power: 94.686 mW on the sustained workload in sign-off's power check, against release 1.1's 98.224 mW, which lowers the block's current and its static drop (0.345%)
+- the netlists, which hold 621 clock cells at smaller sizes, 21 more balancing pads and 78 more hold buffers
+- the SPEF, the Liberty timing models and the timing reports: the mean clk arrival at the registers moves from 3.020 to 3.033 ns at the slow corner and from 0.946 to 0.954 ns at the fast one, the latest from 3.237 to 3.293 ns, and the pclk skew from 0.015 to 0.051 ns (project's clock report)
+- the self-contained SDC of each mode, whose port budgets refer to the mean clock arrival of the new tree
+
+``make handoff`` writes release 1.2's views into ``build/ric_power/handoff/`` beside those of releases 1.0 and 1.1, and reads them back with the same checks. The figures of release 1.2 are in the run record Release 1.2 power ECO.
+
 Views
 -----
 

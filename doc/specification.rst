@@ -694,4 +694,181 @@ The goals bound the figures of the frozen check. They are derived from the patch
 
 The results, with the run that made them, are in the run record Release 1.1 ECO.
 
+Release 1.2 power ECO
+---------------------
+
+Release 1.2 lowers the power of the sustained workload by resizing release 1.1's clock network in place on release 1.1's final database. The RTL, registers, ports and pins are release 1.1's, and ID stays 0x52494302. The scripts of releases 1.0 and 1.1 stay as they are, so both still build. The power ECO's stages read release 1.1's final database and write their own databases to ``build/ric_power``, one a stage, and each stage reruns only when its inputs change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the workload at 80 MHz on the final netlist at the typical corner, with extracted parasitics, and counts each SRAM at its Liberty power plus the 5 mW allowance of the limits. Release 1.1's 98.224 mW (power check of its release run) splits as follows, with the clock cells by their place in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+   * - SRAM allowance, 7 macros at 5 mW
+     -
+     - 35.000
+   * - SRAMs, Liberty power of the eleven clocked ports
+     - 7
+     - 23.891
+   * - flops
+     - 5,924
+     - 19.665
+   * - clock leaf buffers (376 clkbuf_16, 4 clkbuf_8)
+     - 380
+     - 9.870
+   * - clock gate copies (sdlclkp_4)
+     - 274
+     - 2.057
+   * - clock group buffers (clkbuf_16)
+     - 64
+     - 2.073
+   * - clock balancing pads (clkbuf_2)
+     - 382
+     - 1.478
+   * - clock branch buffers (clkbuf_16)
+     - 14
+     - 0.808
+   * - clock trunk (clkbuf_16)
+     - 2
+     - 0.141
+   * - data cells and their nets
+     - 275,931
+     - 3.242
+
+A cell's switching power is that of the net that it drives, so a clock buffer's figure holds its output wire and the clock pins that it drives. No layout change moves the macros' 58.9 mW. The flops' 19.7 mW is mostly their own clock pins. That leaves the clock network, 16.4 mW, as the only share that sizing can lower, and the data cells' 3.2 mW as a small one.
+
+Candidate list
+~~~~~~~~~~~~~~
+
+``make power-list`` extracts release 1.1's final layout at the typical, slow and fast corners and walks both clock trees from their ports. A cell whose output drives a register or macro clock pin is a leaf, and the cells above it are the gate copies, the group, branch and trunk buffers and the balancing pads. Each leaf, then each gate copy, then each group and branch buffer, takes the smallest size below its own (clkbuf_4, clkbuf_8, clkbuf_16, or sdlclkp_1, sdlclkp_2, sdlclkp_4) for which every pin that it drives, and every pin behind a tree cell among them, keeps a slew within 135 ps at the typical corner (10% inside sign-off's 150 ps at the registers' clock pins) and within 0.45 ns at the slow one. The trunk and the pads keep their sizes. The list (``build/ric_power/power_list.tsv``) gives each cell's load, its slews before and after and its registers' mean arrival at the slow corner before and after. ``make power-estimate`` adds each listed cell's input activity on the workload and its power before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Load (fF)
+     - Size
+     - Worst clock-pin slew after (typical, slow)
+   * - 79 leaves
+     - 3 to 44, mean 22
+     - clkbuf_4
+     - 135 ps, 221 ps
+   * - 239 leaves
+     - 43 to 75, mean 63
+     - clkbuf_8
+     - 134 ps, 215 ps
+   * - 62 leaves
+     - 74 to 88, mean 78
+     - clkbuf_16 kept
+     - 102 ps, 161 ps
+   * - 274 gate copies
+     - 3 to 13 (one leaf buffer and its wire)
+     - sdlclkp_1
+     - 134 ps, at the leaf buffers' inputs
+   * - 64 group buffers
+     - 3 to 196
+     - 20 clkbuf_4, 9 clkbuf_8, 35 kept
+     -
+   * - 14 branch buffers
+     - 119 to 261
+     - all kept, since their nets reach 0.13 to 0.25 ns at the typical corner already
+     -
+
+The leaves' inputs toggle 150 times a microsecond on average, against 160 for a free-running clock, because the lanes' gates are open for most of the workload, so a gated leaf saves nearly as much as an ungated one. The estimate takes release 1.1's final DEF with the list's typical extraction and the activity of release 1.1's sign-off workload, and reports the power of every instance before and after the swaps. It reads 98.308 mW before the swaps, 0.084 mW above sign-off's own figure, and 94.658 mW after them. The leaves save 2.32 mW, the gate copies 0.75 mW, the group buffers 0.32 mW and the pads 0.25 mW, the last because their loads are lighter.
+
+The data step of the list offers 5,416 data cells that can go one size down with every pin keeping 0.3 ns of setup slack at the slow corner. The estimate gives them 0.18 mW, against the plan's 0.3 mW. Their pins touch 10,028 nets, so applying them would route almost a third of the block again, and they take the flow's worst setup slack from 0.46 to 0.30 ns. The target is reached without them, so the ECO applies the clock network's sizes only, and the data step stays in the list for the record.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+     - Database
+   * - power_list
+     - flow/power_list.tcl
+     - extraction of the start at three corners and the candidate list
+     - power_list.tsv
+   * - power_resize
+     - flow/power_resize.tcl
+     - each listed cell's master swapped, its lower-left corner set again
+     - resized.odb
+   * - power_route
+     - flow/power_route.tcl
+     - incremental global and detailed routing of every net on a resized cell's pins
+     - power_routed.odb
+   * - power_balance
+     - flow/power_balance.tcl
+     - pads at the inputs of early leaves, in room cleared of decap and fill, and their nets routed
+     - power_balanced.odb
+   * - power_hold
+     - flow/power_hold.tcl
+     - hold repair at both corners by added buffers only, and their nets routed
+     - power_held.odb
+   * - power_antennas
+     - flow/power_antennas.tcl
+     - antenna check; decap and fill removed for the next stage
+     - balanced.odb
+   * - power_spacing
+     - flow/eco.tcl of release 1.0
+     - clock spacing stage, driven by the clock layer report
+     - eco.odb
+   * - power_final
+     - flow/finish.tcl of release 1.0
+     - fill, supply connections, final DEF, netlist and reports
+     - final.odb
+   * - power_gds
+     - flow/gds.py
+     - GDS
+     - final.gds
+
+A master swap keeps the transform's origin, which for a mirrored cell lies on its right or top edge (design review, R18). The resize stage reads each cell's location, the lower-left corner of its box, before the swap and sets it again after, and stops if any location differs. It clears the don't-touch flag that the clock tree stage set on its buffers for the swap and sets it again after. The freed sites stay empty until the finish stage fills the core again.
+
+The route stage destroys the wires of every net on a resized cell's pins inside one incremental global route and hands them to the detailed router, which loads every other wire as it is and may move a neighbour to make way. The upper clock nets among them keep the clock rule and layers that the database holds. The router routes a net again whenever a cell on it has moved, and a legalization moves start cells whenever it runs with them unlocked and the tie cells' padding set, since 54 fill cells of release 1.0's layout abut tie cells and break that padding (run record Release 1.2 power ECO, Incremental route). Every stage that can place a cell therefore locks every cell that it does not own, sets the padding only around that legalization and clears it at once, and compares every cell's place and master with its start before routing, stopping if a cell that it does not own differs.
+
+A smaller leaf or gate delays its registers by a few tens of picoseconds, so the leaves no longer match. The balancing stage times the routed layout at the slow corner on extracted wires and takes the arrival that three quarters of the core clock's leaves reach as the target, as release 1.0's balancing did. A leaf whose registers arrive more than 0.15 ns before it gets a clkbuf_2 pad at its input. Release 1.0's balancing step cannot be used, because it routes the whole block again after each round and legalizes with no cell locked (design review, R16). Here the decap and fill cells within 6 um of the leaf's input are deleted, the pad is legalized with every other cell locked, its output net takes the clock rule, and only the pad's two nets are routed again. The hold stage then repairs hold at both corners with the flow's margin of 0.1 ns. Every cell is held, so the repair can only add buffers, which are legalized with every other cell locked, and only their nets are routed again.
+
+The router keeps the clock rule's double spacing only where it can, so the clock layer report and release 1.0's clock spacing stage run after these routes (design review, R17). The spacing stage is the only step that moves a start cell, by a site or a row beside a fault, and it reports each cell that it moves.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power ECO's sign-off configuration, ``signoff/ric_power.toml``, includes the same locked limits and holds logic, pins, pin order, outline and placement to release 1.1's final layout. The clock tree is not kept, because its check compares the master of every tree cell and the ECO resizes 621 of them. The logic check still holds every register and every sink, and allows only sizes and buffers. Its [frozen] table is generated from the spacing stage's report by ``make power-frozen-table``, and ``make power-check-frozen`` fails when the committed table differs from it. Its exceptions are the cells that the spacing stage moved. Physical cells (decap, fill, taps) are not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - power_mw
+     - 95.0
+     - the target, 3.2 mW below release 1.1; the list's estimate is 94.66 mW
+   * - cells_removed
+     - 0
+     - the ECO removes no logic cell
+   * - cells_moved
+     - 6
+     - the spacing stage's count in the record run; every other stage keeps every start cell in place
+   * - cells_resized
+     - 621
+     - the list resizes 318 leaves, 274 gate copies and 29 group buffers
+   * - cells_added
+     - 621
+     - at most one pad or hold buffer for each resized cell
+   * - nets_rerouted
+     - 4,354
+     - the resized cells' pins touch 935 nets and each added cell touches two, 935 + 2 x 621 = 2,177, and the router may move at most one neighbour for each
+
+The results, with the run that made them, are in the run record Release 1.2 power ECO.
+
 .. include:: prob_tables.rst
