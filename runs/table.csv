@@ -31,3 +31,4 @@ release_attempt_ff457fd,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and
 release_1_1,signoff,0.798,0.000,0.111,0,0,4868257,full: PASS ric and ric_eco (--release),release_1_1.rst
 power_first_9b8862d,signoff,0.698,0.000,0.131,0,0,4868257,full: PASS but record (no ric_power row yet); 94.684 mW,power_release_1_2.rst
 power_record_6497428,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_power (--record); 94.686 mW,power_release_1_2.rst
+release_1_2,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power (--release); CI 18.2 min,release_1_2.rst
