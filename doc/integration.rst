@@ -17,7 +17,7 @@ Release 1.1 adds the INT_RATE register at 0x028 and changes ID to 0x52494302 (in
 Release 1.2
 -----------
 
-Release 1.2 lowers the block's power on the sustained workload by resizing release 1.1's clock network in place (specification, Release 1.2 power ECO). Function, registers, ID and the register map are release 1.1's, and nothing changes at the pins: outline, pin shapes, pin order, supply straps and the abstract are those of release 1.1. The chip sees these changes:
+Release 1.2 lowers the block's power on the sustained workload by resizing release 1.1's clock network in place (specification, Release 1.2 power ECO). Function, registers, ID and the register map are release 1.1's, and nothing changes at the pins: outline, pin shapes, pin order and supply straps are those of release 1.1. The abstract differs from release 1.1's only in the antenna metal areas of pin dsp_data[18] (met3 area 5.41 to 5.61 um\ :sup:`2`), whose net the router moved aside while it routed the ECO's nets. The chip sees these changes:
 
 - power: 94.686 mW on the sustained workload in sign-off's power check, against release 1.1's 98.224 mW, which lowers the block's current and its static drop (0.345%)
 - the netlists, which hold 621 clock cells at smaller sizes, 21 more balancing pads and 78 more hold buffers

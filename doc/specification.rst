@@ -737,7 +737,7 @@ Sign-off's power check runs the workload at 80 MHz on the final netlist at the t
    * - clock trunk (clkbuf_16)
      - 2
      - 0.141
-   * - data cells and their nets
+   * - data cells and their nets, with taps, decap and fill
      - 275,931
      - 3.242
 
