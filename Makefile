@@ -335,7 +335,7 @@ handoff_steps = $(call layout_command,flow/handoff_views.tcl) \
 handoff_check = BUILD_DIR=$(BUILD_DIR) MACRO_VIEWS=$(MACRO_VIEWS) openroad -no_init -exit
 .PHONY: handoff test-handoff-check
 
-$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/report_clock_layers.tcl flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds))
+$(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/report_clock_layers.tcl flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(HANDOFF_REPORTS)))
 $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
 	@rm -rf $(HANDOFF_DIR) $(BUILD_DIR)/handoff_work
 	@mkdir -p $(HANDOFF_DIR)
@@ -343,6 +343,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
 	$(call timed,handoff,( $(handoff_steps) ))
 	@$(MAKE) --no-print-directory report-clock-layers -o $(BUILD_DIR)/final.odb
 	@cp $(BUILD_DIR)/reports/clock_layers.rpt $(HANDOFF_DIR)/ric_clock_layers.rpt
+	@for report in $(HANDOFF_REPORTS); do cp $$report $(HANDOFF_DIR)/ric_$$(basename $$report) || exit 1; done
 	@cd $(HANDOFF_DIR) && sha256sum ric.* ric_* > SHA256SUMS
 
 # The netlist sessions take the functional mode at every corner, and the shift mode on the power-aware
@@ -361,7 +362,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff
+handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -476,15 +477,16 @@ ci-unit: unit check-packer-queue test-packer-queue-check test-region-assertion c
 ci-signoff:
 	signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
-# releases 1.1 and 1.2: the patched model's tests, the ECO configuration's lock, design and bench
-# checks, the int_rate run on two wrong versions of the patched RTL, and the power ECO
-# configuration's lock and design checks
+# releases 1.1 to 1.3: the patched model's tests, the ECO configuration's lock, design and bench
+# checks, the int_rate run on two wrong versions of the patched RTL, and the power and spare ECO
+# configurations' lock and design checks
 ci-eco:
 	$(MAKE) eco-tree
 	cd $(ECO_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j 8
 	$(MAKE) test-int-rate-runs
 	signoff run signoff/ric_power.toml --only lock,design --out build/signoff-ci-power -j 8
+	signoff run signoff/ric_spare.toml --only lock,design --out build/signoff-ci-spare -j 8
 
 ci-flow:
 	$(MAKE) place check-floorplan test-floorplan-check
@@ -516,21 +518,23 @@ check-sources: $(BUILD_DIR)/final.odb
 	@python3 flow/power_sources.py $(BUILD_DIR)/final.def signoff/ric.sources.toml --check
 
 # sign-off
-# Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it and the power ECO of release 1.2
-# on that, then for each the sign-off command and the project's own checks on the same layout; the
-# clock gate rules and the two proofs run on the RTL. Every step runs, and the target fails if any of
-# them failed. SIGNOFF_FLAGS go to every run of the sign-off command, ECO_SIGNOFF_FLAGS to the ECO's
-# alone and POWER_SIGNOFF_FLAGS to the power ECO's alone.
+# Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it, the power ECO of release 1.2 on
+# that and the spare ECO of release 1.3 on that, then for each the sign-off command and the project's
+# own checks on the same layout; the clock gate rules and the two proofs run on the RTL. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the sign-off
+# command, and ECO_SIGNOFF_FLAGS, POWER_SIGNOFF_FLAGS and SPARE_SIGNOFF_FLAGS to one release's alone.
 SIGNOFF_OUT := build/signoff/ric
 ECO_SIGNOFF_OUT := build/signoff/ric_eco
 POWER_SIGNOFF_OUT := build/signoff/ric_power
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
+SPARE_SIGNOFF_OUT := build/signoff/ric_spare
+SPARE_SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
 .PHONY: signoff
-signoff: gds eco-gds power-gds
+signoff: gds eco-gds power-gds spare-gds spare-report
 	@status=0; \
 	signoff run signoff/ric.toml --out $(SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -543,6 +547,10 @@ signoff: gds eco-gds power-gds
 	done; \
 	signoff run signoff/ric_power.toml --out $(POWER_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(POWER_SIGNOFF_FLAGS) || status=1; \
 	for check in $(POWER_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	signoff run signoff/ric_spare.toml --out $(SPARE_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(SPARE_SIGNOFF_FLAGS) || status=1; \
+	for check in $(SPARE_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
@@ -880,3 +888,121 @@ power-handoff: $(POWER_BUILD)/final.gds
 # The routed picture of the README shows the latest release, the power ECO's layout.
 power-picture-routed: $(POWER_BUILD)/final.odb
 	@$(power_make) picture-routed
+
+# release 1.3
+# The spare ECO adds clusters of spare cells, every input tied, to release 1.2's final database. The
+# plan stage splits the placed logic into regions and finds each cluster's window, the place stage
+# clears the windows and places the spares with every start cell locked, and the route stage routes
+# only the tie nets. Release 1.0's clock spacing and finish stages follow unchanged, in the spare
+# ECO's own build folder.
+SPARE_BUILD := build/ric_spare
+SPARE_START := $(POWER_BUILD)/final.odb
+SPARE_COMMON := flow/config.tcl flow/power_config.tcl flow/spare_config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+spare_layout = mkdir -p $(SPARE_BUILD)/logs $(SPARE_BUILD)/reports && SPARE_START=$(SPARE_START) $(call layout_command,$(1))
+.PHONY: spare-plan spare-place spare-route spare-final spare-gds spare-report
+$(SPARE_BUILD)/%.odb: private BUILD_DIR := $(SPARE_BUILD)
+$(SPARE_BUILD)/spare_plan.tsv: private BUILD_DIR := $(SPARE_BUILD)
+$(SPARE_BUILD)/reports/spare_report.rpt: private BUILD_DIR := $(SPARE_BUILD)
+
+$(eval $(call content_hash,spare_plan,flow/spare_dump.tcl flow/spare_plan.py $(SPARE_COMMON) $(SPARE_START)))
+$(SPARE_BUILD)/spare_plan.tsv: $(HASH_DIR)/spare_plan
+	$(call timed,spare_dump,$(call spare_layout,flow/spare_dump.tcl))
+	$(call timed,spare_plan,python3 flow/spare_plan.py $(SPARE_BUILD)/start $@ $(SPARE_BUILD)/reports/spare_plan.rpt)
+spare-plan: $(SPARE_BUILD)/spare_plan.tsv
+
+$(eval $(call content_hash,spare_place,flow/spare_place.tcl $(SPARE_COMMON) $(SPARE_BUILD)/spare_plan.tsv $(SPARE_START)))
+$(SPARE_BUILD)/spare_placed.odb: $(HASH_DIR)/spare_place
+	$(call timed,spare_place,$(call spare_layout,flow/spare_place.tcl))
+spare-place: $(SPARE_BUILD)/spare_placed.odb
+
+$(eval $(call content_hash,spare_route,flow/spare_route.tcl $(SPARE_COMMON) $(SPARE_BUILD)/spare_placed.odb))
+$(SPARE_BUILD)/balanced.odb: $(HASH_DIR)/spare_route
+	$(call timed,spare_route,$(call spare_layout,flow/spare_route.tcl))
+spare-route: $(SPARE_BUILD)/balanced.odb
+
+# release 1.0's clock spacing and finish stages, unchanged
+$(eval $(call content_hash,spare_spacing,flow/eco.tcl flow/report_clock_layers.tcl $(SPARE_COMMON) $(SPARE_BUILD)/balanced.odb))
+$(SPARE_BUILD)/eco.odb: $(HASH_DIR)/spare_spacing
+	$(call timed,spare_spacing,$(call spare_layout,flow/eco.tcl))
+
+$(eval $(call content_hash,spare_final,flow/finish.tcl $(SPARE_COMMON) $(SPARE_BUILD)/eco.odb))
+$(SPARE_BUILD)/final.odb: $(HASH_DIR)/spare_final
+	$(call timed,spare_final,$(call spare_layout,flow/finish.tcl))
+spare-final: $(SPARE_BUILD)/final.odb
+
+$(eval $(call content_hash,spare_gds,flow/gds.py $(SPARE_BUILD)/final.odb))
+$(SPARE_BUILD)/final.gds: $(HASH_DIR)/spare_gds
+	$(call timed,spare_gds,BUILD_DIR=$(SPARE_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
+spare-gds: $(SPARE_BUILD)/final.gds
+
+# spare report
+# Every cluster with its region, centre and tie net, the nearest leaf input of each clock that its
+# region needs with the driver's slew room at the typical corner, the farthest register and the
+# stuck-at faults that the tied spares leave untestable.
+$(eval $(call content_hash,spare_report,flow/spare_report.tcl $(SPARE_COMMON) $(SPARE_BUILD)/spare_plan.tsv $(SPARE_BUILD)/final.odb))
+$(SPARE_BUILD)/reports/spare_report.rpt: $(HASH_DIR)/spare_report
+	$(call timed,spare_report,$(call spare_layout,flow/spare_report.tcl))
+spare-report: $(SPARE_BUILD)/reports/spare_report.rpt
+
+# checks of the spare ECO's layout
+# The project's own checks of release 1.0, run again on the spare ECO's final database, with release
+# 1.1's X check and clock gate rules, and the spare report's check. The equivalence check compares
+# the final netlist with release 1.1's synthesized netlist and patched RTL.
+SPARE_CHECK_DIR := build/checks/spare
+spare_make = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) ECO_START=$(ECO_START) \
+	-o $(SPARE_BUILD)/final.odb -o $(SPARE_BUILD)/final.def -o $(SPARE_BUILD)/final.gds \
+	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(POWER_BUILD)/final.odb -o $(POWER_BUILD)/final.def -o $(POWER_BUILD)/final.gds \
+	$(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
+SPARE_OWN_CHECKS := spare-check-frozen spare-check-sources spare-check-floorplan spare-check-scan eco-check-xprop \
+	spare-report-clock spare-report-clock-layers spare-check-equivalence eco-check-gates spare-check
+.PHONY: spare-checks spare-check-frozen test-spare-frozen-check spare-check-sources spare-check-floorplan spare-check-scan \
+	spare-report-clock spare-report-clock-layers spare-check-equivalence spare-frozen-table
+spare-checks: $(SPARE_OWN_CHECKS)
+
+# The committed [frozen] table must except the spares by their pattern and list the cells that the
+# clock spacing stage moved.
+spare-check-frozen: $(SPARE_BUILD)/reports/spare_report.rpt
+	@python3 flow/spare_frozen.py $(SPARE_BUILD) $(POWER_BUILD)/final.def signoff/ric_spare.frozen.toml --check
+
+# The check must reject a table without the spare pattern.
+test-spare-frozen-check: $(SPARE_BUILD)/reports/spare_report.rpt
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@grep -v '"spare_\*"' signoff/ric_spare.frozen.toml > $(SPARE_CHECK_DIR)/frozen_without_spares.toml
+	@if python3 flow/spare_frozen.py $(SPARE_BUILD) $(POWER_BUILD)/final.def $(SPARE_CHECK_DIR)/frozen_without_spares.toml --check; then \
+		echo "the frozen table check missed a table without the spare pattern"; exit 1; \
+	fi; echo "the frozen table check rejects a table without the spare pattern"
+
+spare-frozen-table: $(SPARE_BUILD)/reports/spare_report.rpt
+	python3 flow/spare_frozen.py $(SPARE_BUILD) $(POWER_BUILD)/final.def signoff/ric_spare.frozen.toml
+
+spare-check-sources: $(SPARE_BUILD)/final.odb
+	@$(spare_make) check-sources
+
+spare-check-floorplan: $(SPARE_BUILD)/final.odb
+	@ln -sf final.odb $(SPARE_BUILD)/placed.odb
+	@CHECK_STAGE=placed $(call spare_layout,flow/check_floorplan.tcl) > $(SPARE_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(SPARE_BUILD)/logs/check_placed.log | sed "s/^/spare final: /"; exit $$status
+spare-check-floorplan: private BUILD_DIR := $(SPARE_BUILD)
+
+spare-check-scan: $(SPARE_BUILD)/final.odb
+	@$(spare_make) check-scan SCAN_DIR=$(SPARE_CHECK_DIR)/scan SCAN_DATABASE=$(SPARE_BUILD)/final.odb
+
+spare-report-clock: $(SPARE_BUILD)/final.odb
+	@$(spare_make) report-clock
+
+spare-report-clock-layers: $(SPARE_BUILD)/final.odb
+	@$(spare_make) report-clock-layers
+
+spare-check-equivalence: $(SPARE_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	@$(eco_make) -o $(SPARE_BUILD)/final.odb check-equivalence RTL_FILES="$(ECO_RTL)" EQUIV_DATABASE=$(SPARE_BUILD)/final.odb \
+		EQUIV_DIR=build/equiv_spare
+
+# hand-off views of the spare ECO's layout, written and read back as release 1.0's are, with the
+# spare report, from which the chip team makes a later metal-only change
+.PHONY: spare-handoff spare-picture-routed
+spare-handoff: $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/reports/spare_report.rpt
+	@$(spare_make) $(SPARE_BUILD)/reports/handoff_check.rpt HANDOFF_REPORTS=$(SPARE_BUILD)/reports/spare_report.rpt
+
+# The routed picture of the README shows the latest release, the spare ECO's layout.
+spare-picture-routed: $(SPARE_BUILD)/final.odb
+	@$(spare_make) picture-routed
