@@ -187,7 +187,8 @@ def find_window(cx, cy, needed):
                 places = pack(level, first, width)
                 if places:
                     centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-                    score = sum(nearest_leaf(kind, *centre) <= near for kind in needed)
+                    leaf_distances = [nearest_leaf(kind, *centre) for kind in needed]
+                    score = (sum(d <= reach for d in leaf_distances), sum(d <= near for d in leaf_distances))
                     found.append((distance, level, first, width, places, score))
                     break
         if found:
@@ -272,27 +273,44 @@ for number, cells in enumerate(regions, 1):
     place_cluster(str(number), cx, cy, needed_kinds(cell[0] for cell in cells), len(cells))
 
 # reach
-# The register farthest from every centre starts a cluster at the centroid of the registers out of
-# reach around it, until every register is within reach.
+# A register is served by a cluster within reach that has a leaf input of the register's clock
+# within reach. The unserved register farthest from every centre starts a cluster at the centroid of
+# the unserved registers of its clock around it, until every register is served.
 def distances():
     return {name: min(abs(x - c["centre"][0]) + abs(y - c["centre"][1]) for c in clusters)
             for name, (x, y, kind) in registers.items()}
 
 
+def servers(name):
+    x, y, kind = registers[name]
+    found = []
+    for c in clusters:
+        distance = abs(x - c["centre"][0]) + abs(y - c["centre"][1])
+        if distance <= reach and nearest_leaf(kind, *c["centre"]) <= reach:
+            found.append((distance, c["number"]))
+    return sorted(found)
+
+
 for attempt in range(64):
     far = distances()
-    outside = {name for name, distance in far.items() if distance > reach}
-    if not outside:
+    unserved = {name for name in registers if not servers(name)}
+    if not unserved:
         break
-    seed = max(sorted(outside), key=lambda name: far[name])
+    seed = max(sorted(unserved), key=lambda name: far[name])
     sx, sy, kind = registers[seed]
-    group = sorted(name for name in outside
-                   if abs(registers[name][0] - sx) + abs(registers[name][1] - sy) <= reach)
+    group = sorted(name for name in unserved if registers[name][2] == kind
+                   and abs(registers[name][0] - sx) + abs(registers[name][1] - sy) <= reach)
     cx = sum(registers[name][0] for name in group) / len(group)
     cy = sum(registers[name][1] for name in group) / len(group)
-    place_cluster("reach", cx, cy, needed_kinds(group), len(group))
+    place_cluster("reach", cx, cy, [kind], len(group))
 else:
-    raise SystemExit("registers still out of reach after 64 added clusters")
+    raise SystemExit("registers still unserved after 64 added clusters")
+
+# Each cluster needs the clocks of the registers that it serves nearest.
+for c in clusters:
+    c["needed"] = set()
+for name, (x, y, kind) in registers.items():
+    clusters[servers(name)[0][1] - 1]["needed"].add(kind)
 
 # plan
 far = distances()
@@ -305,7 +323,7 @@ with open(plan_path, "w") as plan:
             x = x_origin + site * site_width
             plan.write("\t".join(["cell", number, f"spare_{number}_{role}", master, f"{x:.3f}",
                                   f"{levels[row]:.3f}", orients[row]]) + "\n")
-        for kind, key in c["needed"]:
+        for kind, key in sorted(c["needed"]):
             plan.write("\t".join(["need", number, kind, key]) + "\n")
         for name in sorted(c["cleared"]):
             plan.write("\t".join(["clear", number, name]) + "\n")
@@ -321,7 +339,7 @@ with open(report_path, "w") as report:
         window = c["window"]
         report.write(f"{c['number']:02d} {c['region']} {c['count']} {c['centroid'][0]:.1f} {c['centroid'][1]:.1f} "
                      f"{c['centre'][0]:.1f} {c['centre'][1]:.1f} {window[2] - window[0]:.2f}x{window[3] - window[1]:.2f} "
-                     f"{c['distance']:.1f} {decap} {len(c['cleared']) - decap} {len(c['needed'])} {c['score']}\n")
+                     f"{c['distance']:.1f} {decap} {len(c['cleared']) - decap} {len(c['needed'])} {c['score'][1]}\n")
     report.write(f"farthest register {farthest} at {far[farthest]:.1f} um\n")
     report.write(f"cleared {sum(len(c['cleared']) for c in clusters)} decap and fill cells\n")
 print(f"{len(clusters)} clusters, farthest register {far[farthest]:.1f} um")
