@@ -6,9 +6,9 @@ EQUIV_DATABASE ?= $(BUILD_DIR)/placed.odb
 EQUIV_STAGE = $(basename $(notdir $(EQUIV_DATABASE)))
 EQUIV_NETLIST ?= $(EQUIV_DIR)/$(EQUIV_STAGE).v
 EQUIV_FAULTS := gate clone synth_gate
-equivalence_command = RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
+equivalence_command = RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" CELL_LEF=$(CELL_LEF) \
 	tools/equivalence/check_equivalence.sh $(1) $(2) $(BUILD_DIR)/stages $(3)
-.PHONY: check-equivalence test-equivalence-check
+.PHONY: check-equivalence test-equivalence-check test-equivalence-spare
 
 $(EQUIV_DIR)/$(EQUIV_STAGE).v: $(EQUIV_DATABASE) tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -39,3 +39,15 @@ test-equivalence-check: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 			echo "the $$fault fault failed for another reason than $$instance"; exit 1; \
 		fi; \
 	done; echo "the equivalence check rejects every fault: $(EQUIV_FAULTS)"
+
+# The check must refuse a layout netlist in which one input of a spare left its tie net, before
+# either job runs.
+test-equivalence-spare: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@instance=$$(python3 tests/cases/equivalence_fault.py spare $(EQUIV_NETLIST) $(EQUIV_DIR)/spare.v) || exit 1; \
+	if $(call equivalence_command,$(EQUIV_DIR)/spare.v,$(BUILD_DIR)/synth.v,$(EQUIV_DIR)/spare) > $(EQUIV_DIR)/spare.log 2>&1; then \
+		echo "the equivalence check missed the spare fault ($$instance)"; exit 1; \
+	fi; \
+	grep -E "^(spare cells|FAIL)" $(EQUIV_DIR)/spare.log; \
+	if grep -q "^spare cells: $$instance B is on scan_en" $(EQUIV_DIR)/spare.log; then \
+		echo "the equivalence check refuses a spare with an input off its tie net"; \
+	else echo "the spare fault failed for another reason than $$instance"; exit 1; fi

@@ -12,12 +12,14 @@ fail() {
   exit "${2:-1}"
 }
 
+CELL_LEF=${CELL_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef}
 if [ -z "$RTL_FILES" ]; then
   RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 fi
 [ -s "$NETLIST" ] || fail "no netlist at $NETLIST"
 [ -s "$SYNTH_NETLIST" ] || fail "no synthesized netlist at $SYNTH_NETLIST"
 [ -s "$STAGES/ladder.txt" ] || fail "no synthesis stages in $STAGES"
+[ -s "$CELL_LEF" ] || fail "no cell LEF at $CELL_LEF"
 
 # eqcheck refuses paths through symbolic links, and build/ is one
 mkdir -p "$FOLDER/rtl/in" "$FOLDER/layout/in" || exit 1
@@ -57,6 +59,12 @@ python3 tests/equivalence/remove_port.py "$SYNTH_NETLIST" "$FOLDER/rtl/in/synth.
 cp "$FOLDER/rtl/in/synth.v" "$FOLDER/layout/in/synth.v"
 python3 tests/equivalence/remove_port.py "$NETLIST" "$FOLDER/layout/in/layout.v" --port scan_out \
   || fail "scan_out could not be taken off $NETLIST"
+
+# spare cells off the layout netlist
+# The synthesized netlist has no spares, and registers pair by name. A spare is left out only while
+# every input of it is on its cluster's tie net, and the tie nets reach nothing else.
+python3 tests/equivalence/remove_spares.py "$FOLDER/layout/in/layout.v" "$FOLDER/layout/in/layout.v" --lef "$CELL_LEF" \
+  || fail "spare cells of $NETLIST could not be left out"
 
 # reference without the scan outputs
 LIB_OPTIONS=$(for lib in $LIBS; do printf -- '--lib %s ' "$lib"; done)
