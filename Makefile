@@ -980,7 +980,8 @@ spare-check-sources: $(SPARE_BUILD)/final.odb
 
 spare-check-floorplan: $(SPARE_BUILD)/final.odb
 	@ln -sf final.odb $(SPARE_BUILD)/placed.odb
-	@CHECK_STAGE=placed $(call spare_layout,flow/check_floorplan.tcl) > $(SPARE_BUILD)/logs/check_placed.log 2>&1; \
+	@mkdir -p $(SPARE_BUILD)/logs
+	@CHECK_STAGE=placed $(call layout_command,flow/check_floorplan.tcl) > $(SPARE_BUILD)/logs/check_placed.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)" $(SPARE_BUILD)/logs/check_placed.log | sed "s/^/spare final: /"; exit $$status
 spare-check-floorplan: private BUILD_DIR := $(SPARE_BUILD)
 
@@ -996,6 +997,68 @@ spare-report-clock-layers: $(SPARE_BUILD)/final.odb
 spare-check-equivalence: $(SPARE_BUILD)/final.odb $(ECO_BUILD)/synth.v
 	@$(eco_make) -o $(SPARE_BUILD)/final.odb check-equivalence RTL_FILES="$(ECO_RTL)" EQUIV_DATABASE=$(SPARE_BUILD)/final.odb \
 		EQUIV_DIR=build/equiv_spare
+
+# the spare report's check and the bad inputs of the spare rules
+SPARE_TESTS := test-spare-frozen-check test-spare-check test-spare-floorplan-check test-spare-scan-check test-spare-equivalence-check
+.PHONY: spare-check spare-tests $(SPARE_TESTS)
+spare-tests: $(SPARE_TESTS)
+
+# The spare check reads the final DEF with the cell LEF beside the report: every spare input on its
+# cluster's tie net, the clusters and their centres, every register's reach to a centre and the
+# clock sources that each cluster needs.
+spare-check: $(SPARE_BUILD)/reports/spare_report.rpt
+	@python3 flow/spare_check.py $(SPARE_BUILD)/final.def $(CELL_LEF) $(SPARE_BUILD)/reports/spare_report.rpt
+
+# The check must reject the layout with one spare input taken off its tie net, on that pin, and the
+# layout and report without the cluster whose loss leaves a register farthest out, on the reach and
+# the served registers alone: any other failure must be one that the check gives on the layout itself.
+test-spare-check: $(SPARE_BUILD)/reports/spare_report.rpt
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@python3 flow/spare_check.py $(SPARE_BUILD)/final.def $(CELL_LEF) $(SPARE_BUILD)/reports/spare_report.rpt \
+		> $(SPARE_CHECK_DIR)/layout.log 2>&1; \
+	grep "^FAIL" $(SPARE_CHECK_DIR)/layout.log > $(SPARE_CHECK_DIR)/layout_failures.txt; \
+	pin=$$(python3 tests/cases/spare_floating_input.py $(SPARE_BUILD)/final.def $(SPARE_CHECK_DIR)/floating_input.def) || exit 1; \
+	if python3 flow/spare_check.py $(SPARE_CHECK_DIR)/floating_input.def $(CELL_LEF) $(SPARE_BUILD)/reports/spare_report.rpt \
+		> $(SPARE_CHECK_DIR)/floating_input.log 2>&1; then \
+		echo "the spare check missed $$pin off its tie net"; exit 1; \
+	fi; \
+	if grep "^FAIL spare ties: $$pin is on no net" $(SPARE_CHECK_DIR)/floating_input.log; then \
+		echo "the spare check rejects a spare input off its tie net"; \
+	else grep "^FAIL" $(SPARE_CHECK_DIR)/floating_input.log; echo "the spare check failed $$pin for another reason"; exit 1; fi; \
+	loss=$$(python3 tests/cases/spare_deleted_cluster.py $(SPARE_BUILD)/final.def $(CELL_LEF) $(SPARE_BUILD)/reports/spare_report.rpt \
+		$(SPARE_CHECK_DIR)/deleted_cluster.def $(SPARE_CHECK_DIR)/deleted_cluster.rpt) || exit 1; \
+	if python3 flow/spare_check.py $(SPARE_CHECK_DIR)/deleted_cluster.def $(CELL_LEF) $(SPARE_CHECK_DIR)/deleted_cluster.rpt \
+		> $(SPARE_CHECK_DIR)/deleted_cluster.log 2>&1; then \
+		echo "the spare check missed the loss of $$loss"; exit 1; \
+	fi; \
+	grep -m 1 "^FAIL reach: " $(SPARE_CHECK_DIR)/deleted_cluster.log || { echo "the loss of $$loss failed no reach"; exit 1; }; \
+	if grep "^FAIL" $(SPARE_CHECK_DIR)/deleted_cluster.log | grep -vE "^FAIL (reach|served registers): " \
+		| grep -vxF -f $(SPARE_CHECK_DIR)/layout_failures.txt; then \
+		echo "the loss of $$loss failed more than the reach"; exit 1; \
+	fi; echo "the spare check rejects the loss of $$loss, on the reach"
+
+# The floorplan check must reject a spare flop whose clock pin left its tie net for a register's
+# clock net.
+test-spare-floorplan-check: $(SPARE_BUILD)/final.odb
+	@mkdir -p $(SPARE_BUILD)/logs
+	@ln -sf final.odb $(SPARE_BUILD)/placed.odb
+	@CHECK_EDIT=tests/cases/floorplan_spare_clock.tcl CHECK_STAGE=placed $(call layout_command,flow/check_floorplan.tcl) \
+		> $(SPARE_BUILD)/logs/check_spare_clock.log 2>&1; \
+	status=$$?; grep -E "CLK moved|^FAIL chain coverage" $(SPARE_BUILD)/logs/check_spare_clock.log; \
+	if test $$status -ne 0 && grep -q "^FAIL chain coverage: .*, off: spare_" $(SPARE_BUILD)/logs/check_spare_clock.log; then \
+		echo "the floorplan check rejects a spare flop on a clock net"; \
+	else echo "the floorplan check missed a spare flop on a clock net"; exit 1; fi
+test-spare-floorplan-check: private BUILD_DIR := $(SPARE_BUILD)
+
+# Release 1.0's scan faults, and a spare flop moved to a register's clock net while on no chain.
+test-spare-scan-check: $(SPARE_BUILD)/final.odb
+	@$(spare_make) test-scan-check SCAN_DIR=$(SPARE_CHECK_DIR)/scan SCAN_DATABASE=$(SPARE_BUILD)/final.odb \
+		SCAN_FAULTS="cut enable clock spare_clock"
+
+# The equivalence check must refuse a netlist with one spare input moved off its tie net.
+test-spare-equivalence-check: $(SPARE_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	@$(eco_make) -o $(SPARE_BUILD)/final.odb test-equivalence-spare RTL_FILES="$(ECO_RTL)" \
+		EQUIV_DATABASE=$(SPARE_BUILD)/final.odb EQUIV_DIR=build/equiv_spare
 
 # hand-off views of the spare ECO's layout, written and read back as release 1.0's are, with the
 # spare report, from which the chip team makes a later metal-only change

@@ -311,13 +311,29 @@ if {$stage eq "placed"} {
             lappend lengths [llength $flops]
         }
     }
-    set flop_count 0
+    # A spare flop stays off the chains only while its clock pin is on its cluster's tie net.
+    set spare_flops 0
+    set off_chain {}
     foreach inst [$block getInsts] {
-        if {[string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
-            incr flop_count
+        set name [$inst getName]
+        if {![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] || [dict exists $on_chain $name]} {
+            continue
+        }
+        if {[regexp {^spare_(\d+)_} $name -> cluster] && [$inst findITerm CLK] ne "NULL"
+            && [[$inst findITerm CLK] getNet] ne "NULL" && [[[$inst findITerm CLK] getNet] getName] eq "spare_${cluster}_lo"} {
+            incr spare_flops
+        } else {
+            lappend off_chain $name
         }
     }
-    verdict "chain coverage" [expr {$flop_count == [dict size $on_chain]}] "[dict size $on_chain] of $flop_count flops on a chain"
+    set detail "[dict size $on_chain] of [expr {[dict size $on_chain] + [llength $off_chain]}] flops on a chain"
+    if {$spare_flops} {
+        append detail ", $spare_flops spare flops with a tied clock left out"
+    }
+    if {[llength $off_chain]} {
+        append detail ", off: [join [lrange $off_chain 0 4] {, }]"
+    }
+    verdict "chain coverage" [expr {[llength $off_chain] == 0}] $detail
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     verdict "chain balance" [expr {$longest - $shortest <= max(2, 0.05 * $longest)}] "clk chains of $shortest to $longest flops"

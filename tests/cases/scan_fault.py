@@ -16,7 +16,7 @@ def instance_span(text, master, name):
 
 def set_pin(netlist, text, name, pin, net):
     start, end = instance_span(text, netlist.instances[name][0], name)
-    body, count = re.subn(r"\.%s\([^()]*\)" % pin, ".%s(%s)" % (pin, net), text[start:end])
+    body, count = re.subn(r"\.%s\([^()]*\)" % pin, lambda found: ".%s(%s)" % (pin, net), text[start:end])
     if count != 1:
         raise SystemExit(f"{name} has no pin {pin}")
     return text[:start] + body + text[end:]
@@ -24,7 +24,7 @@ def set_pin(netlist, text, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cut", "enable", "clock"])
+    parser.add_argument("fault", choices=["cut", "enable", "clock", "spare_clock"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=3)
@@ -42,7 +42,16 @@ def main():
     # cut: the middle flop's scan input is tied low
     # enable: the middle flop loses its scan enable, so it captures its functional input
     # clock: the middle flop moves to the other clock port
-    if args.fault == "cut":
+    # spare_clock: the lowest spare flop leaves its tie net for the middle flop's clock net, off every chain
+    if args.fault == "spare_clock":
+        spares = sorted(name for name in netlist.instances
+                        if scan_chains.SPARE.match(name) and scan_chains.STORAGE.match(netlist.cell(name) or ""))
+        if not spares:
+            raise SystemExit(f"{args.netlist} has no spare flops")
+        clock = netlist.instances[victim][1]["CLK"]
+        label = clock if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", clock) else "\\" + clock + " "
+        text = set_pin(netlist, text, spares[0], "CLK", label)
+    elif args.fault == "cut":
         text = set_pin(netlist, text, victim, "SCD", "1'b0")
     elif args.fault == "enable":
         text = set_pin(netlist, text, victim, "SCE", "1'b0")
@@ -52,7 +61,10 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write(text)
-    print(f"{args.fault}: chain {args.chain}, flop {len(flops) // 2 + 1} of {len(flops)}, {victim}")
+    if args.fault == "spare_clock":
+        print(f"{args.fault}: {spares[0]} on the clock of chain {args.chain}, flop {len(flops) // 2 + 1}, {victim}")
+    else:
+        print(f"{args.fault}: chain {args.chain}, flop {len(flops) // 2 + 1} of {len(flops)}, {victim}")
 
 
 if __name__ == "__main__":

@@ -8,6 +8,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "LO", "HI", "COUT", "SUM", "dout0",
 PASS_THROUGH = re.compile(r"^(clk)?(buf|inv|dlygate|dlymetal|dlybuf)\w*_\d+$")
 CLOCK_GATE = re.compile(r"^s?dlclkp_\d+$")
 STORAGE = re.compile(r"^(s?e?df\w*|dlx\w*|dlr\w*)_\d+$")
+SPARE = re.compile(r"^spare_(\d+)_")
 
 TOKEN = re.compile(
     r"""\s*(?:
@@ -330,7 +331,13 @@ def main():
                      complete))
 
     # flops off every chain
-    missing = [name for name in storage if name not in owner]
+    # A spare flop stays off the chains only while its clock pin is on its cluster's tie net.
+    spares = set()
+    for name in storage:
+        match = SPARE.match(name)
+        if match and name not in owner and netlist.pin_net(name, "CLK") == netlist.find(f"spare_{match.group(1)}_lo"):
+            spares.add(name)
+    missing = [name for name in storage if name not in owner and name not in spares]
     for name in missing[:10]:
         failures.append(f"{name}: {netlist.instances[name][0]} on no chain")
     if len(missing) > 10:
@@ -338,7 +345,7 @@ def main():
 
     # scan enable of flops and clock gates
     gates = [name for name in netlist.instances if CLOCK_GATE.match(netlist.cell(name) or "")]
-    enable_bad = [name for name in storage + gates if "SCE" in netlist.instances[name][1]
+    enable_bad = [name for name in storage + gates if name not in spares and "SCE" in netlist.instances[name][1]
                   and source_port(netlist, netlist.pin_net(name, "SCE"), False) != args.scan_enable]
     for name in enable_bad[:10]:
         failures.append(f"{name}: SCE not driven from {args.scan_enable}")
@@ -348,7 +355,8 @@ def main():
     lines = [f"{'chain':>5}  {'length':>6}  {'clock':<5}  first / last"]
     for chain, length, clock, first, last, complete in rows:
         lines.append(f"{chain:>5}  {length:>6}  {clock:<5}  {first} / {last}{'' if complete else '  (incomplete)'}")
-    lines.append(f"flip-flops {len(storage)}, on chains {len(owner)}; clock gates {len(gates)}")
+    lines.append(f"flip-flops {len(storage)}, on chains {len(owner)}; clock gates {len(gates)}"
+                 + (f"; spare flip-flops with a tied clock {len(spares)}" if spares else ""))
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as handle:
@@ -370,7 +378,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS scan structure: {args.chains} chains, {len(owner)} flip-flops")
+    print(f"PASS scan structure: {args.chains} chains, {len(owner)} flip-flops"
+          + (f", {len(spares)} spare flip-flops with a tied clock left out" if spares else ""))
     return 0
 
 
