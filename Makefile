@@ -1066,6 +1066,9 @@ test-spare-equivalence-check: $(SPARE_BUILD)/final.odb $(ECO_BUILD)/synth.v
 spare-handoff: $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/reports/spare_report.rpt
 	@$(spare_make) $(SPARE_BUILD)/reports/handoff_check.rpt HANDOFF_REPORTS=$(SPARE_BUILD)/reports/spare_report.rpt
 
-# The routed picture of the README shows the latest release, the spare ECO's layout.
-spare-picture-routed: $(SPARE_BUILD)/final.odb
+# The routed picture of the README shows the latest release, the spare ECO's layout, and a copy of
+# it marks each cluster of spares with a ring.
+spare-picture-routed: $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/reports/spare_report.rpt
 	@$(spare_make) picture-routed
+	python3 flow/spare_picture.py $(SPARE_BUILD)/routed.png $(SPARE_BUILD)/reports/spare_report.rpt $(SPARE_BUILD)/final.def \
+		doc/img/spares.png

@@ -263,6 +263,18 @@ def place_cluster(region, cx, cy, needed, count):
     })
 
 
+def unit_of(name):
+    head = name.split(".")[0] if "." in name else "top"
+    return head.replace("g_lane\\[", "lane").replace("\\]", "").removeprefix("u_")
+
+
+def main_unit(names):
+    counts = {}
+    for name in names:
+        counts[unit_of(name)] = counts.get(unit_of(name), 0) + 1
+    return max(sorted(counts), key=lambda unit: counts[unit])
+
+
 def needed_kinds(names):
     return sorted({registers[name][2] for name in names if name in registers})
 
@@ -271,6 +283,7 @@ for number, cells in enumerate(regions, 1):
     cx = sum(cell[1] for cell in cells) / len(cells)
     cy = sum(cell[2] for cell in cells) / len(cells)
     place_cluster(str(number), cx, cy, needed_kinds(cell[0] for cell in cells), len(cells))
+    clusters[-1]["unit"] = main_unit([cell[0] for cell in cells if cell[0] in registers] or ["top"])
 
 # reach
 # A register is served by a cluster within reach that has a leaf input of the register's clock
@@ -303,6 +316,7 @@ for attempt in range(64):
     cx = sum(registers[name][0] for name in group) / len(group)
     cy = sum(registers[name][1] for name in group) / len(group)
     place_cluster("reach", cx, cy, [kind], len(group))
+    clusters[-1]["unit"] = main_unit(group)
 else:
     raise SystemExit("registers still unserved after 64 added clusters")
 
@@ -332,12 +346,20 @@ with open(report_path, "w") as report:
     report.write(f"regions {region_count} of {min(len(r) for r in regions)} to {max(len(r) for r in regions)} logic cells\n")
     report.write(f"clusters {len(clusters)}, {len(clusters) - region_count} added for reach\n")
     report.write(f"window rows {window_rows}, cells {need_sites} sites with the tie cell's padding\n")
-    report.write("cluster region cells centroid_x centroid_y centre_x centre_y window_um distance_um "
+    units = {}
+    for name in registers:
+        units.setdefault(unit_of(name), [0, 0, 0])[0] += 1
+    for c in clusters:
+        units.setdefault(c["unit"], [0, 0, 0])[1 if c["region"] != "reach" else 2] += 1
+    report.write("unit registers clusters reach_clusters, each cluster under the unit with most registers in its region\n")
+    for unit in sorted(units):
+        report.write(f"unit {unit} {units[unit][0]} {units[unit][1]} {units[unit][2]}\n")
+    report.write("cluster region unit cells centroid_x centroid_y centre_x centre_y window_um distance_um "
                  "decap_cleared fill_cleared needed near\n")
     for c in clusters:
         decap = sum(1 for master in c["cleared"].values() if "__decap_" in master)
         window = c["window"]
-        report.write(f"{c['number']:02d} {c['region']} {c['count']} {c['centroid'][0]:.1f} {c['centroid'][1]:.1f} "
+        report.write(f"{c['number']:02d} {c['region']} {c['unit']} {c['count']} {c['centroid'][0]:.1f} {c['centroid'][1]:.1f} "
                      f"{c['centre'][0]:.1f} {c['centre'][1]:.1f} {window[2] - window[0]:.2f}x{window[3] - window[1]:.2f} "
                      f"{c['distance']:.1f} {decap} {len(c['cleared']) - decap} {len(c['needed'])} {c['score'][1]}\n")
     report.write(f"farthest register {farthest} at {far[farthest]:.1f} um\n")
