@@ -167,3 +167,38 @@ The plan of release 1.2 (power recovery by resizing release 1.1's clock network 
      - medium
      - The resize stage reads each cell's location before the swap and sets it again after, stops if any location differs, and clears the don't-touch flag for the swap.
      - sign-off's frozen placement check and cells_moved on the power ECO's layout, with 352 of the 621 resized cells in a mirrored or turned orientation (FS, FN or S)
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3 (spare cells in the base layers, as an ECO on release 1.2's layout) was read against the requirements, the records and scripts of releases 1.0 to 1.2, sign-off's description of its frozen check, the cell LEF and the typical Liberty. The reading added R19 to R22, and the plan was changed for each. Sign-off's constrained, crossings, structure and equivalence checks over tied spares, the flops' reset state in both modes, the spares' leakage and static drop, the tie net's 34 loads against the conb_1 limit and the room that clearing decap gives were worked through and found sound. Whether the equivalence tool accepts the spare flops unpaired was left open; the project's equivalence flow now takes them off the layout netlist while they are tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Sign-off's frozen check takes every flop of the final netlist as an end point of the logic, and counts every cell with a clock pin as a sink of the clock tree, whatever drives that pin. With logic and clock_tree kept and only the spacing stage's cells excepted, each spare sdfrtp_1 is reported as added in both items, and ric_spare cannot pass.
+     - medium
+     - The spares (spare_*) are excepted beside the spacing stage's cells, generated from the spare report and the spacing stage's report, and the committed table is held to both.
+     - sign-off's frozen check on the spare layout (logic and clock_tree pass with 136 allowed changes), and ``make test-spare-frozen-check``, which sees the frozen table check reject a table without the spare pattern
+   * - R20
+     - A later metal-only change cannot clock a spare flop from the nearest leaf. The leaves are sized to 135 ps at the typical corner: a clkbuf_8 leaf at 72 fF reaches 150 ps at about 81 fF, and 150 um of wire to a flop adds about 25 fF. 274 of the 380 leaves sit behind gate copies, and the southwest mixes clk and pclk leaves, so the nearest leaf can also carry the wrong clock or gate. base_layers forbids resizing the leaf or adding a buffer.
+     - high
+     - Each cluster has a tied clkbuf_4, which a later change drives from the input net of a leaf buffer of the right clock and gate. The spare report lists for each cluster the nearest such net of each kind that it needs, with distance and slew room, and cluster sites near those nets are preferred.
+     - the spare report and ``make spare-check``: every register within 200 um of a cluster with a usable source of its own clock, every need met within 200 um with room (record run of the spare ECO)
+   * - R21
+     - The scan and floorplan checks leaving spares out by name would also skip a spare flop that a later change puts to use, which must then join a chain.
+     - low
+     - A flop is left out only while its name marks it as a spare and its clock pin is on its cluster's tie net.
+     - ``make test-spare-scan-check`` and ``make test-spare-floorplan-check``: both checks fail on a spare flop whose clock pin is moved to a leaf net while it is on no chain
+   * - R22
+     - The plan's 57.5 um of row per cluster was short: from the LEF the cells take 59.3 um, 60.3 um with the tie cell's padding, before the spare clock buffer of R20, and a window of three rows of 20 um loses about two tap sites. A window cut to the plan's figure leaves the locked legalization without room.
+     - low
+     - Each window is sized from the LEF widths, the padding and the taps (62.1 um of cells with the clock buffer, 63.0 um with the padding).
+     - the place stage's report of every spare placed inside its window (``build/ric_spare/reports/spare_place.rpt``), and sign-off's placement and frozen checks on the spare layout

@@ -26,6 +26,20 @@ Release 1.2 lowers the block's power on the sustained workload by resizing relea
 
 ``make handoff`` writes release 1.2's views into ``build/ric_power/handoff/`` beside those of releases 1.0 and 1.1, and reads them back with the same checks. The figures of release 1.2 are in the run record Release 1.2 power ECO.
 
+Release 1.3
+-----------
+
+Release 1.3 adds 68 clusters of spare cells, 1,088 cells in all, to the base layers of release 1.2's layout, so that a later fault can be fixed in metal and vias alone (specification, Release 1.3 spare ECO). Function, registers, ID and the register map are release 1.2's. Nothing changes at the pins: outline, pin shapes, pin order and supply straps are release 1.2's, and the abstract ric.lef is identical to release 1.2's byte for byte. Every input of a spare is tied to its cluster's tie cell and every output is open, so the spares draw leakage only. The chip sees these changes:
+
+- the netlists, which hold the spare cells and their 68 tie nets (spare_<c>_lo), and the SPEF with those nets
+- the Liberty timing models and timing reports, whose figures equal release 1.2's within a few picoseconds
+- the self-contained SDC of each mode, whose port budgets name another register as the reference of the mean clk arrival, since the arrivals moved by under a picosecond
+- the spare report, ``ric_spare_report.rpt``, a new view
+
+The spare report lists every cluster with its number, region, centre in um and tie net, and for each cluster the leaf clock buffers whose input nets can clock its spare flops: for clk ungated, for each clock gate whose registers the cluster serves, and for pclk where it serves pclk registers, the net, the leaf buffer, the Manhattan distance from the cluster's centre to the leaf's input pin, the net's worst slew at the typical corner and the room left under 150 ps. It also names the register farthest from any cluster and counts the stuck-at faults that the tied spares leave untestable. A metal-only change takes its gates and flops from the clusters nearest the logic that it changes, cuts each used input from the tie net, and clocks a used flop through its cluster's clkbuf_4, whose input it joins to the listed leaf input net of the right clock and gate. It must keep the clock rule on any wire that it adds to that net, time the added wire and buffer against the room given, and take the flop onto a scan chain. No cell can move or be resized in such a change.
+
+``make handoff`` writes release 1.3's views into ``build/ric_spare/handoff/`` beside those of releases 1.0 to 1.2, and reads them back with the same checks. The figures of release 1.3 are in the run record Release 1.3 spare ECO.
+
 Views
 -----
 

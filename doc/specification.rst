@@ -871,4 +871,204 @@ The power ECO's sign-off configuration, ``signoff/ric_power.toml``, includes the
 
 The results, with the run that made them, are in the run record Release 1.2 power ECO.
 
+Release 1.3 spare ECO
+---------------------
+
+Release 1.3 adds clusters of spare cells to the base layers of release 1.2's layout, so that a fault found after the masks are made can be fixed in metal and vias alone. The block is qualified for fifteen years in the vehicle, and release 1.2 has no spare gate. The RTL, registers, ports and pins are release 1.2's, and ID stays 0x52494302. The scripts of releases 1.0 to 1.2 stay as they are, so all three still build. The spare ECO's stages read release 1.2's final database and write their own databases to ``build/ric_spare``, one a stage, and each stage reruns only when its inputs change. Release 1.4 is planned as the first metal-only change on this layout, so the spares are sized and spread for a fix of up to about 20 gates and two flops in any one unit.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same 16 cells. A flop whose reset is tied inactive by a later change serves as a plain flop, and the delay cell serves hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Count
+     - Width (um)
+   * - spare_<c>_inv_a, _inv_b
+     - inv_2
+     - 2
+     - 1.38
+   * - spare_<c>_nand2_a, _nand2_b
+     - nand2_2
+     - 2
+     - 2.30
+   * - spare_<c>_nor2_a, _nor2_b
+     - nor2_2
+     - 2
+     - 2.30
+   * - spare_<c>_a21oi
+     - a21oi_2
+     - 1
+     - 3.22
+   * - spare_<c>_o21ai
+     - o21ai_2
+     - 1
+     - 3.22
+   * - spare_<c>_mux2
+     - mux2_2
+     - 1
+     - 4.14
+   * - spare_<c>_xor2
+     - xor2_2
+     - 1
+     - 5.98
+   * - spare_<c>_buf
+     - buf_4
+     - 1
+     - 2.76
+   * - spare_<c>_delay
+     - dlygate4sd3_1
+     - 1
+     - 3.68
+   * - spare_<c>_flop_a, _flop_b
+     - sdfrtp_1
+     - 2
+     - 11.50
+   * - spare_<c>_clock
+     - clkbuf_4
+     - 1
+     - 2.76
+   * - spare_<c>_tie
+     - conb_1
+     - 1
+     - 1.38
+
+The widths are the cell LEF's. A cluster takes 62.1 um of row (135 sites, 168.9 um\ :sup:`2`), and 63.0 um (137 sites) with the tie cell's padding of one site on each side. <c> is the cluster's number, 01 upwards.
+
+Every input of a spare, clock and reset pins included, is tied to the LO output of its cluster's conb_1, on the net spare_<c>_lo (34 loads). The outputs, and the tie cell's HI, stay unconnected. The inputs are static, so the spares draw leakage only, and the flops hold 0 in reset. A spare flop with a tied clock adds no clock power. Clocking all 136 spare flops would add about 0.46 mW (3.4 uW each at 80 MHz on the typical corner), more than the room left under release 1.2's 95.0 mW goal.
+
+Regions and reach
+~~~~~~~~~~~~~~~~~
+
+The placed logic cells of release 1.2 (24,293 gates and 5,924 registers; clock cells, taps, diodes, decap and fill left out) are split by recursive bisection along the longer side of each region's cells into 64 regions of 472 or 473 cells. Each region gets one cluster at the free room nearest to its logic centroid. A window never touches a macro halo (10 um) or the soft blockages over the channels between macros and their mouths.
+
+A register is served by a cluster whose centre lies within 200 um of it (Manhattan) and that has a usable clock source of the register's own clock within 200 um (see Clocking a spare flop). Where a register is not served, the unserved register farthest from every centre starts a new cluster at the centroid of the unserved registers of its clock within 200 um of it, and this repeats until every register is served. Each cluster then needs the clocks of the registers that it serves nearest. Release 1.2's layout gives 68 clusters, four of them added for reach: one for 32 u_cdc registers south of the lane 2 SRAM, and three for u_input registers (28 beside the row buffer SRAM, 5 at the west edge and one alone on the block's centre line below the lane 0 SRAM). The clusters add 1,088 cells and 11,486 um\ :sup:`2`, 3.3% of release 1.2's 349,291 um\ :sup:`2` of cell area, and the block stays far below its 66,000-cell limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clusters of its regions
+     - Clusters added for reach
+   * - lane0 to lane3
+     - 4 x 1,184
+     - 15, 11, 12, 14
+     - 0
+   * - packetizer
+     - 539
+     - 6
+     - 0
+   * - input
+     - 430
+     - 4
+     - 3
+   * - cdc
+     - 154
+     - 1
+     - 1
+   * - regs
+     - 61
+     - 1
+     - 0
+   * - reset_core, reset_apb
+     - 2, 2
+     - 0
+     - 0
+
+A region counts under the unit with most registers in it. A cluster has 12 gates beside its flops, clock buffer and tie cell, so a fix of 20 gates and two flops takes two clusters. Every register has at least one cluster within 200 um, and every unit at least two within 200 um of its registers: two for regs and for each reset synchronizer, three for cdc and 21 to 39 for the others.
+
+Windows and room
+~~~~~~~~~~~~~~~~
+
+A window is four rows (10.88 um) high. Its width starts at the cells' 137 sites over four rows, 35 sites, and grows a site at a time to at most 47 sites until the cells pack into the free sites, taps and other cells being obstacles and decap and fill free (design review, R22). The plan stage walks the window positions on a grid of one row and two sites outwards from the centroid. Among the windows that pack within 30 um of the nearest such window, it takes the one with most of the region's clocks having a leaf input within 200 um, then most within 40 um, then the nearest. Inside the window the cells are placed largest first, each where it clears the fewest decap sites, then the fewest fill sites. The windows of release 1.3 are 16.1 to 21.6 um wide, and their centres lie a median 29 um from the centroids. Regions whose centroid falls on a macro, which happens where a region spans both sides of one, get their cluster at the macro's edge, up to 235 um away.
+
+The place stage deletes the decap and fill cells under the planned cells and their padding (1,104 decap and 68 fill cells), creates the spares, ties them, and legalizes them with every start cell locked and the tie cells' padding set, which is cleared at once. It stops if any spare lies outside its window or any start cell moved. In release 1.3 the legalizer moves none of the planned places. The spares keep a don't-touch flag so that no later repair sizes or moves them.
+
+Clocking a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot resize a leaf or add a buffer, and release 1.2 sized every leaf to the smallest buffer that keeps its clock pins within 135 ps at the typical corner, so a leaf has no room for the wire to a distant spare flop (design review, R20). A spare flop is therefore clocked through its cluster's clkbuf_4, whose input a later change connects to the input net of a leaf buffer that carries the right clock and gate. The spare buffer then stands beside that leaf buffer at the same level of the tree, and its flops arrive with the leaf's registers.
+
+A leaf input is a usable clock source for a cluster when the Manhattan distance from the cluster's centre to the leaf buffer's A pin is at most 200 um and the net's worst slew at the typical corner, on the extracted final layout, is below 150 ps. The spare report gives the slew room, 150 ps less that slew. The kinds are clk ungated, clk behind one clock gate (named by the gate without its copy suffix), and pclk. For each cluster the report lists the nearest source of every kind that the cluster needs, and of clk ungated in any case. A later change must time the added wire and buffer against the room given.
+
+Scan and test
+~~~~~~~~~~~~~
+
+The spare flops are on no scan chain. The project's scan and floorplan checks leave a flop off the chain rules only while its name marks it as a spare (spare_<c>_) and its clock pin is on its own cluster's tie net, so a spare that a later change puts to use is held to the chain rules again (design review, R21). Every pin of a spare is untestable in the base layout: its inputs are tied and its outputs unobserved. The spare report counts two stuck-at faults on every signal pin of every spare, 6,936 uncollapsed faults, beside release 1.2's netlist. The project's equivalence flow takes the spare cells off the layout netlist by name, only while every input of each is on its cluster's tie net, and its log says how many it left out.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+     - Output
+   * - spare_dump, spare_plan
+     - flow/spare_dump.tcl, flow/spare_plan.py
+     - cells, rows, keep-outs, leaves and registers of the start; regions, reach, windows and places
+     - spare_plan.tsv
+   * - spare_place
+     - flow/spare_place.tcl
+     - decap and fill cleared, spares created, tied and legalized with every start cell locked
+     - spare_placed.odb
+   * - spare_route
+     - flow/spare_route.tcl
+     - incremental global and detailed routing of the tie nets only, antenna check, decap and fill removed for the next stage
+     - balanced.odb
+   * - spare_spacing
+     - flow/eco.tcl of release 1.0
+     - clock spacing stage, driven by the clock layer report
+     - eco.odb
+   * - spare_final
+     - flow/finish.tcl of release 1.0
+     - fill, supply connections, final DEF, netlist and reports
+     - final.odb
+   * - spare_gds
+     - flow/gds.py
+     - GDS
+     - final.gds
+   * - spare_report
+     - flow/spare_report.tcl
+     - the spare report, on the final layout extracted at the typical corner
+     - reports/spare_report.rpt
+
+The route stage keeps the rules of release 1.2's stages: every start cell's place and master is compared with its start before the route. The router routes only the tie nets, but it may move a neighbour's wire where a tie net or a new pin takes its track. The global router's layer jumpers mend antennas on the routed nets, and a net that still breaks the rule stops the flow. The clock layer report and release 1.0's clock spacing stage run again, since the router can move the clock trunks. No functional net changes, so setup, hold, insertion and skew must stay within 20 ps of release 1.2's figures. ``make spare-check`` reads the final DEF and the cell LEF beside the spare report, and fails unless every spare input is on its cluster's tie net, no spare output is connected, the clusters and centres match the report, every register lies within 200 um of a centre and is served, and every need has a usable source whose kind, distance and leaf it traces in the DEF.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare ECO's sign-off configuration, ``signoff/ric_spare.toml``, includes the same locked limits and holds logic, pins, pin order, outline, placement and the clock tree to release 1.2's final layout. Sign-off's logic and clock_tree items take every added flop as a change whatever drives its clock pin, so the spares are excepted by their pattern spare_* beside the cells that the spacing stage moves (design review, R19). ``make spare-frozen-table`` generates the table from the spare report and the spacing stage's report, and ``make spare-check-frozen`` fails when the committed table differs from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added
+     - exactly 1,088
+     - 68 clusters of 16 cells
+   * - cells_removed, cells_resized
+     - 0
+     - the ECO removes and resizes no logic cell
+   * - cells_moved
+     - 0
+     - the spacing stage's count in the record run; it found no spacing fault
+   * - nets_rerouted
+     - 340
+     - the 68 tie nets, and at most four neighbours that the router moves for each cluster: 68 + 4 x 68
+   * - power_mw
+     - 95.0
+     - release 1.2's goal; the spares add leakage only
+
+The results, with the run that made them, are in the run record Release 1.3 spare ECO.
+
 .. include:: prob_tables.rst
