@@ -44,3 +44,18 @@ ric_power,setup_slack_ns,0.697767
 ric_power,synth_cells,25484
 ric_power,timed_endpoints,30059
 ric_power,wire_length_um,1.54792e+06
+ric_spare,bench_cycles,12516
+ric_spare,bench_throughput_msps,19.64
+ric_spare,cell_area_um2,360777
+ric_spare,core_area_um2,4.86826e+06
+ric_spare,die_area_um2,4.95628e+06
+ric_spare,excepted_endpoints,5848
+ric_spare,exceptions,12
+ric_spare,hold_slack_ns,0.145961
+ric_spare,max_delays_ns,12.5
+ric_spare,period_ns,12.5
+ric_spare,power_mw,94.6885
+ric_spare,setup_slack_ns,0.697661
+ric_spare,synth_cells,25484
+ric_spare,timed_endpoints,30059
+ric_spare,wire_length_um,1.55259e+06
