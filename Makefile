@@ -451,19 +451,22 @@ unit:
 	BUILD_DIR=$(abspath $(UNIT_DIR))/coder tests/unit/run_ric_coder.sh
 
 # continuous integration
-# Two lanes side by side: the sign-off command's bench, coverage and mutants checks of both
-# configurations in one; the model, the unit tests and the flow through placement with its own checks
-# in the other. Each lane's steps run in order and stop the lane on a failure; each lane's output is
-# printed whole when it ends, and the last line counts the steps.
+# Three lanes side by side: the sign-off command's bench, coverage and mutants checks and the ECO
+# configurations' checks in one, the model and the unit tests in another, and the flow through
+# placement with its own checks in the third. Each lane's steps run in order and stop the lane on a
+# failure; each lane's output is printed whole when it ends, and the last line counts the steps.
 CI_BENCH_STEPS := ci-signoff ci-eco
-CI_FLOW_STEPS := ci-model ci-unit ci-flow ci-equivalence ci-early ci-checks
-CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
-.PHONY: ci ci-lane-bench ci-lane-flow $(CI_STEPS)
+CI_UNIT_STEPS := ci-model ci-unit
+CI_FLOW_STEPS := ci-flow ci-equivalence ci-early ci-checks
+CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
+.PHONY: ci ci-lane-bench ci-lane-unit ci-lane-flow $(CI_STEPS)
 ci:
-	$(MAKE) -j2 --output-sync=recurse ci-lane-bench ci-lane-flow
+	$(MAKE) -j3 --output-sync=recurse ci-lane-bench ci-lane-unit ci-lane-flow
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 ci-lane-bench:
 	$(MAKE) $(CI_BENCH_STEPS)
+ci-lane-unit:
+	$(MAKE) $(CI_UNIT_STEPS)
 ci-lane-flow:
 	$(MAKE) $(CI_FLOW_STEPS)
 
