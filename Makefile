@@ -715,7 +715,8 @@ eco-check-sources: $(ECO_BUILD)/final.odb
 
 eco-check-floorplan: $(ECO_BUILD)/final.odb
 	@ln -sf final.odb $(ECO_BUILD)/placed.odb
-	@CHECK_STAGE=placed ECO_START= $(call eco_layout,flow/check_floorplan.tcl) > $(ECO_BUILD)/logs/check_placed.log 2>&1; \
+	@mkdir -p $(ECO_BUILD)/logs
+	@CHECK_STAGE=placed $(call layout_command,flow/check_floorplan.tcl) > $(ECO_BUILD)/logs/check_placed.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)" $(ECO_BUILD)/logs/check_placed.log | sed "s/^/eco final: /"; exit $$status
 eco-check-floorplan: private BUILD_DIR := $(ECO_BUILD)
 
@@ -866,7 +867,8 @@ power-check-sources: $(POWER_BUILD)/final.odb
 
 power-check-floorplan: $(POWER_BUILD)/final.odb
 	@ln -sf final.odb $(POWER_BUILD)/placed.odb
-	@CHECK_STAGE=placed $(call power_layout,flow/check_floorplan.tcl) > $(POWER_BUILD)/logs/check_placed.log 2>&1; \
+	@mkdir -p $(POWER_BUILD)/logs
+	@CHECK_STAGE=placed $(call layout_command,flow/check_floorplan.tcl) > $(POWER_BUILD)/logs/check_placed.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)" $(POWER_BUILD)/logs/check_placed.log | sed "s/^/power final: /"; exit $$status
 power-check-floorplan: private BUILD_DIR := $(POWER_BUILD)
 
