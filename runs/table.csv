@@ -33,3 +33,4 @@ power_first_9b8862d,signoff,0.698,0.000,0.131,0,0,4868257,full: PASS but record 
 power_record_6497428,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_power (--record); 94.686 mW,power_release_1_2.rst
 release_1_2,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power (--release); CI 18.2 min,release_1_2.rst
 spare_record_49a43a2,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_spare (--record); 94.688 mW; 1088 spares; 157 nets rerouted,spare_release_1_3.rst
+release_1_3,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare (--release); CI 20.2 min (two lanes) and 13.7 min (three lanes),release_1_3.rst
