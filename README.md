@@ -14,7 +14,7 @@ The final layout of release 1.3 (`make spare-picture-routed`): release 1.2's lay
 
 **Release 1.2** is commit `ffaf264`. It lowers the power on the sustained workload from release 1.1's 98.224 mW to 94.686 mW by resizing release 1.1's clock network in place: 318 leaf buffers go from clkbuf_16 or clkbuf_8 to clkbuf_8 or clkbuf_4, all 274 clock gate copies from sdlclkp_4 to sdlclkp_1 and 29 group buffers to clkbuf_8 or clkbuf_4, each at its own lower-left corner, with 21 balancing pads and 78 hold buffers added (specification, Release 1.2 power ECO). Function, registers, ports and pins are release 1.1's, and ID stays 0x52494302. It is an ECO on release 1.1's final database: the scripts of releases 1.0 and 1.1 stay as they are, so `make gds` and `make eco-gds` still build them, and the power ECO's stages write `build/ric_power/`. Its sign-off configuration, `signoff/ric_power.toml`, has the same limits, a frozen table that keeps logic, pins, pin order, outline and placement with the six cells that the clock spacing stage moved as exceptions, and its own goals. The integration notes (section Release 1.2) say what changes for the chip: power, the netlists, parasitics, Liberty and timing views. In a fresh clone of `ffaf264` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the three layouts and gave `SIGNOFF PASS` on the three configurations with nothing open, every project check passed on the three layouts, and `make handoff` wrote the views of the three releases and read each one back; the views of releases 1.0 and 1.1 equal their recorded digests but for the GDS and the clock layer report. `.ci/run` passed in another fresh clone of `ffaf264`. The release run, the digests of release 1.2's views and what it did not check are in the run record Release 1.2 (`runs/release_1_2.rst`). The power ECO itself is in the run record Release 1.2 power ECO (`runs/power_release_1_2.rst`).
 
-**Release 1.3** is commit `1386478`. It adds 68 clusters of spare cells to the base layers of release 1.2's layout, so that a later fault can be fixed in metal and vias alone: each cluster holds two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an xor2_2, a buf_4, a dlygate4sd3_1, two sdfrtp_1, a clkbuf_4 to clock them and a conb_1 whose LO ties every spare input, clock and reset included (specification, Release 1.3 spare ECO). 64 clusters sit at the free room nearest the logic centroids of 64 equal regions of release 1.2's placed logic, and four more were added so that every register lies within 200 um of a cluster with a usable leaf input of its own clock. Function, registers, ports, pins and the abstract are release 1.2's, and ID stays 0x52494302. It is an ECO on release 1.2's final database: the scripts of releases 1.0 to 1.2 stay as they are, and the spare ECO's stages write `build/ric_spare/`. Its sign-off configuration, `signoff/ric_spare.toml`, has the same limits, a frozen table that keeps logic, pins, pin order, outline, placement and the clock tree with the spares (spare_*) as exceptions, and its own goals. The integration notes (section Release 1.3) say what changes for the chip and how the spare report, a new hand-off view, serves a later metal-only change. In a fresh clone of `1386478` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the four layouts and gave `SIGNOFF PASS` on the four configurations with nothing open, every project check passed on the four layouts, and `make handoff` wrote the views of the four releases and read each one back; the views of releases 1.0 to 1.2 equal their recorded digests but for the GDS and the clock layer report, and release 1.3's abstract is release 1.2's byte for byte. `.ci/run` passed in fresh clones of `1386478` and of `5aeef4b`, which splits CI into three lanes. The release run is in the run record Release 1.3 (`runs/release_1_3.rst`), and the spare ECO itself in the run record Release 1.3 spare ECO (`runs/spare_release_1_3.rst`).
+**Release 1.3** is commit `1386478`. It adds 68 clusters of spare cells to the base layers of release 1.2's layout, so that a later fault can be fixed in metal and vias alone: each cluster holds two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an xor2_2, a buf_4, a dlygate4sd3_1, two sdfrtp_1, a clkbuf_4 to clock them and a conb_1 whose LO ties every spare input, clock and reset included (specification, Release 1.3 spare ECO). 64 clusters sit at the free room nearest the logic centroids of 64 equal regions of release 1.2's placed logic, and four more were added so that every register lies within 200 um of a cluster with a usable leaf input of its own clock. Function, registers, ports, pins and the abstract are release 1.2's, and ID stays 0x52494302. It is an ECO on release 1.2's final database: the scripts of releases 1.0 to 1.2 stay as they are, and the spare ECO's stages write `build/ric_spare/`. Its sign-off configuration, `signoff/ric_spare.toml`, has the same limits, a frozen table that keeps logic, pins, pin order, outline, placement and the clock tree with the spares (spare_*) as exceptions, and its own goals. The integration notes (section Release 1.3) say what changes for the chip and how the spare report, a new hand-off view, serves a later metal-only change. In a fresh clone of `1386478` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the four layouts and gave `SIGNOFF PASS` on the four configurations with nothing open, every project check passed on the four layouts, and `make handoff` wrote the views of the four releases and read each one back; the views of releases 1.0 to 1.2 equal their recorded digests but for the GDS and the clock layer report, and release 1.3's abstract is release 1.2's byte for byte. `.ci/run` passed in fresh clones of `1386478` and of `5aeef4b`, which splits CI into three lanes. The commits after `1386478` split CI into three lanes (`5aeef4b`), hand CHECK_STAGE to the layout tool in the floorplan checks of releases 1.1 and 1.2 (`d3f2455`, which leaves their results unchanged), and change documents. The release run is in the run record Release 1.3 (`runs/release_1_3.rst`), and the spare ECO itself in the run record Release 1.3 spare ECO (`runs/spare_release_1_3.rst`).
 
 ## Targets and results
 
