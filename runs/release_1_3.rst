@@ -54,7 +54,8 @@ moved to scan_en.
 ``.ci/run`` passed in a fresh clone of 1386478 with an empty HOME, beside the release run: 8 steps
 passed and 0 failed, in 20.2 minutes, over the 20-minute aim. Its flow lane, with the model and unit
 tests in it, ran last, so the lanes were split in three at 5aeef4b, and a fresh clone of that commit
-passed in 13.7 minutes beside the same release run.
+passed in 13.7 minutes beside the same release run. At 9b5c54c, after the release run, it passed in
+12.0 minutes.
 
 Targets against results
 -----------------------

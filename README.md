@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs three lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, and sees the packetizer's region assertion fire on a short region. Another takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The third runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests, `signoff run signoff/ric_eco.toml --only lock,design,bench`, `make test-int-rate-runs`, and the lock and design checks of `signoff/ric_power.toml` and `signoff/ric_spare.toml`. It took 13.7 minutes in a fresh clone of `5aeef4b` with an empty HOME, beside the release run of release 1.3 on the same machine; in two lanes, at `1386478`, it had taken 20.2 minutes beside the same run, which is why the lanes were split.
+It runs three lanes side by side, each printed whole when it ends. One checks the generated tables, runs the reference model's tests and the unit tests of the RTL's modules, runs the clock gate rules and the lane gate and packer queue proofs, and sees the packetizer's region assertion fire on a short region. Another takes the flow through placement with the floorplan check, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout, and runs the scan shift and X checks, each with its bad-input test. The third runs `signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants`, then applies the release 1.1 patches and runs the patched model's tests, `signoff run signoff/ric_eco.toml --only lock,design,bench`, `make test-int-rate-runs`, and the lock and design checks of `signoff/ric_power.toml` and `signoff/ric_spare.toml`. It took 13.7 minutes in a fresh clone of `5aeef4b` with an empty HOME, beside the release run of release 1.3 on the same machine, and 12.0 minutes at `9b5c54c` with the machine otherwise idle; in two lanes, at `1386478`, it had taken 20.2 minutes beside the same run, which is why the lanes were split.
 
 `make gds` builds release 1.0's layout to GDS in `build/ric/`. `make eco-gds` builds it and then runs the ECO stages of release 1.1 on its final database into `build/ric_eco/`, a database a stage; `make eco-tree` alone applies the patches. `make power-gds` runs the power ECO's stages of release 1.2 on release 1.1's final database into `build/ric_power/`: `make power-list` writes the candidate list, and `make power-estimate` prices it with the activity of release 1.1's sign-off workload. `make spare-gds` runs the spare ECO's stages of release 1.3 on release 1.2's final database into `build/ric_spare/`: `make spare-plan` writes the regions, clusters and windows, and `make spare-report` the spare report on the final layout. `make signoff` builds the four layouts and runs the sign-off command on the four configurations and the project's own checks on the four layouts (`make eco-checks`, `make power-checks` and `make spare-checks` for the ECOs'), and fails if any fails (214 minutes from an empty build folder in the release run of release 1.3); `make signoff SIGNOFF_FLAGS=--release` holds all four to the release bars. `make handoff` writes the views for chip integration of the four releases (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, the timing reports of the final layout under the derates, the clock layer report, and for release 1.3 the spare report) to `build/ric/handoff/`, `build/ric_eco/handoff/`, `build/ric_power/handoff/` and `build/ric_spare/handoff/`, and reads each one back. The ECOs' bad-input tests are `make test-eco-cones` (the cone search finds a planted change), `make test-eco-frozen-check` and `make test-power-frozen-check` (each frozen table check rejects a table without one of its cells), `make test-power-places-check` (the power ECO's route stage stops when an unlocked legalization has moved start cells) `make test-int-rate-runs` (the int_rate run fails on two wrong versions of the patched RTL), and `make spare-tests` (the spare frozen table check rejects a table without spare_*, the spare check a floating spare input and a deleted cluster, the floorplan and scan checks a spare flop clocked from a leaf while on no chain, and the equivalence flow a spare input off its tie net).
 
