@@ -566,7 +566,7 @@ include tools/equivalence.mk
 # The ECO's RTL, reference model and testbench are release 1.0's with the patches in eco/ applied,
 # in a copy under build/ that also holds the model's test cases. rtl/, tb/ and model/ stay as released.
 ECO_TREE := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/int_rate_*.patch))
 .PHONY: eco-tree
 $(eval $(call content_hash,eco_tree,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*))))
 $(ECO_TREE)/applied: $(HASH_DIR)/eco_tree
@@ -1077,3 +1077,82 @@ spare-picture-routed: $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/reports/spare_repo
 	@$(spare_make) picture-routed
 	python3 flow/spare_picture.py $(SPARE_BUILD)/routed.png $(SPARE_BUILD)/reports/spare_report.rpt $(SPARE_BUILD)/final.def \
 		doc/img/spares.png
+
+# release 1.4
+# The metal ECO connects release 1.3's spare cells in metal and vias alone. Its RTL, reference model
+# and testbench are release 1.1's tree with the patches of release 1.4 applied after release 1.1's, in
+# a copy of their own, and the patched RTL is synthesized as release 1.0 was, for sign-off's
+# comparison.
+METAL_TREE := build/eco_metal
+METAL_PATCHES := $(sort $(wildcard eco/ro_error_*.patch))
+METAL_BUILD := build/ric_metal
+METAL_RTL := $(addprefix $(METAL_TREE)/,$(RTL_FILES))
+.PHONY: metal-tree metal-synth
+$(eval $(call content_hash,metal_tree,$(ECO_PATCHES) $(METAL_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*))))
+$(METAL_TREE)/applied: $(HASH_DIR)/metal_tree
+	@rm -rf $(METAL_TREE)
+	@mkdir -p $(METAL_TREE)/tests
+	@cp -r rtl tb model $(METAL_TREE)/
+	@cp -r tests/cases $(METAL_TREE)/tests/
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -p1 -d $(METAL_TREE) < $$patch || exit 1; done
+	@touch $@
+metal-tree: $(METAL_TREE)/applied
+
+$(METAL_BUILD)/synth.v: private BUILD_DIR := $(METAL_BUILD)
+$(METAL_BUILD)/synth.v: private RTL_FILES := $(METAL_RTL)
+$(eval $(call content_hash,metal_synth,$(SYNTH_INPUTS) $(ECO_PATCHES) $(METAL_PATCHES) $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
+$(METAL_BUILD)/synth.v: $(HASH_DIR)/metal_synth | $(METAL_TREE)/applied
+	@mkdir -p $(METAL_BUILD)
+	$(call timed,metal_synth,$(synth_command))
+metal-synth: $(METAL_BUILD)/synth.v
+
+# metal ECO stages
+# The change list moves spare pins off their tie nets and joins them to the register file's logic on
+# release 1.3's final database. Only the nets that it touches are routed again, with every other
+# wire held. The route stage keeps its result only when the rule check, the clock layer report and
+# the touched nets' slews and loads pass. No cell is added, moved or resized, so fill and supplies
+# stay as they are and the routed database is the final one.
+METAL_START := $(SPARE_BUILD)/final.odb
+METAL_COMMON := flow/config.tcl flow/power_config.tcl flow/metal_config.tcl flow/open.tcl eco/metal_changes.tsv \
+	$(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+metal_layout = mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports && $(2) METAL_START=$(METAL_START) $(call layout_command,$(1))
+METAL_ROUTE_EDIT ?=
+.PHONY: metal-edit metal-route metal-final metal-gds
+$(METAL_BUILD)/%.odb: private BUILD_DIR := $(METAL_BUILD)
+
+$(eval $(call content_hash,metal_edit,flow/metal_edit.tcl flow/metal_loads.tcl $(METAL_COMMON) $(METAL_START)))
+$(METAL_BUILD)/edited.odb: $(HASH_DIR)/metal_edit
+	$(call timed,metal_edit,$(call metal_layout,flow/metal_edit.tcl))
+	$(call timed,metal_loads_before,$(call metal_layout,flow/metal_loads.tcl,LOADS_DATABASE=$(METAL_START) \
+		LOADS_OUTPUT=$(METAL_BUILD)/reports/loads_before.tsv))
+metal-edit: $(METAL_BUILD)/edited.odb
+
+$(eval $(call content_hash,metal_route,flow/metal_route.tcl flow/metal_loads.tcl flow/metal_loads.py flow/report_clock_layers.tcl \
+	$(METAL_COMMON) $(METAL_BUILD)/edited.odb))
+$(METAL_BUILD)/routed.odb: $(HASH_DIR)/metal_route
+	@rm -f $@ $(METAL_BUILD)/routed.def
+	$(call timed,metal_route,$(call metal_layout,flow/metal_route.tcl,ROUTE_EDIT=$(METAL_ROUTE_EDIT)))
+	@BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) REPORT_DEF=$(METAL_BUILD)/route_trial.def \
+		openroad -no_init -exit flow/report_clock_layers.tcl > $(LOG_DIR)/metal_clock_layers.log 2>&1; status=$$?; \
+	sed -n '/^clock layer report/,$$p' $(LOG_DIR)/metal_clock_layers.log > $(METAL_BUILD)/reports/metal_clock_layers.rpt; \
+	grep -E "^FAIL" $(METAL_BUILD)/reports/metal_clock_layers.rpt | head -5; \
+	grep -E "^(PASS|FAIL) [0-9]+ clock nets" $(METAL_BUILD)/reports/metal_clock_layers.rpt || tail -5 $(LOG_DIR)/metal_clock_layers.log; \
+	if test $$status -ne 0; then echo "the route stage stops: the clock layer report fails on the routed layout"; exit 1; fi
+	$(call timed,metal_loads_after,$(call metal_layout,flow/metal_loads.tcl,LOADS_DATABASE=$(METAL_BUILD)/route_trial.odb \
+		LOADS_OUTPUT=$(METAL_BUILD)/reports/loads_after.tsv LOADS_TIMING=$(METAL_BUILD)/reports/metal_timing.tsv))
+	@python3 flow/metal_loads.py $(METAL_BUILD)/reports/loads_before.tsv $(METAL_BUILD)/reports/loads_after.tsv \
+		$(METAL_BUILD)/reports/metal_loads.rpt || { echo "the route stage stops: a touched net is past its limit"; exit 1; }
+	@mv $(METAL_BUILD)/route_trial.def $(METAL_BUILD)/routed.def
+	@mv $(METAL_BUILD)/route_trial.odb $@
+metal-route: $(METAL_BUILD)/routed.odb
+
+$(eval $(call content_hash,metal_final,$(METAL_BUILD)/routed.odb $(METAL_BUILD)/routed.def))
+$(METAL_BUILD)/final.odb: $(HASH_DIR)/metal_final
+	@cp $(METAL_BUILD)/routed.def $(METAL_BUILD)/final.def
+	@cp $(METAL_BUILD)/routed.odb $@
+metal-final: $(METAL_BUILD)/final.odb
+
+$(eval $(call content_hash,metal_gds,flow/gds.py $(METAL_BUILD)/final.odb))
+$(METAL_BUILD)/final.gds: $(HASH_DIR)/metal_gds
+	$(call timed,metal_gds,BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
+metal-gds: $(METAL_BUILD)/final.gds
