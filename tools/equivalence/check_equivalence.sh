@@ -62,7 +62,8 @@ python3 tests/equivalence/remove_port.py "$NETLIST" "$FOLDER/layout/in/layout.v"
 
 # spare cells off the layout netlist
 # The synthesized netlist has no spares, and registers pair by name. A spare is left out only while
-# every input of it is on its cluster's tie net, and the tie nets reach nothing else.
+# every input of it is on its cluster's tie net and no output is connected. A used spare stays, with
+# its cluster's tie cell while the tie cell drives it, since a pin left undriven would read as 0.
 python3 tests/equivalence/remove_spares.py "$FOLDER/layout/in/layout.v" "$FOLDER/layout/in/layout.v" --lef "$CELL_LEF" \
   || fail "spare cells of $NETLIST could not be left out"
 
