@@ -362,7 +362,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff
+handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -522,38 +522,46 @@ check-sources: $(BUILD_DIR)/final.odb
 
 # sign-off
 # Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it, the power ECO of release 1.2 on
-# that and the spare ECO of release 1.3 on that, then for each the sign-off command and the project's
-# own checks on the same layout; the clock gate rules and the two proofs run on the RTL. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the sign-off
-# command, and ECO_SIGNOFF_FLAGS, POWER_SIGNOFF_FLAGS and SPARE_SIGNOFF_FLAGS to one release's alone.
+# that, the spare ECO of release 1.3 on that and the metal ECO of release 1.4 on that, then the
+# sign-off command on the five configurations side by side, each with its own output folder, and the
+# project's own checks on the five layouts. The clock gate rules and the two proofs run on the RTL.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the
+# sign-off command, and the flags named after a configuration (METAL_SIGNOFF_FLAGS for ric_metal) to
+# its run alone.
 SIGNOFF_OUT := build/signoff/ric
 ECO_SIGNOFF_OUT := build/signoff/ric_eco
 POWER_SIGNOFF_OUT := build/signoff/ric_power
+SPARE_SIGNOFF_OUT := build/signoff/ric_spare
+METAL_SIGNOFF_OUT := build/signoff/ric_metal
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
-SPARE_SIGNOFF_OUT := build/signoff/ric_spare
 SPARE_SIGNOFF_FLAGS ?=
+METAL_SIGNOFF_FLAGS ?=
+# Most of a run is spent in the rule deck, which uses one core, so five runs of three jobs keep the
+# machine's cores busy.
+SIGNOFF_JOBS ?= 3
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
+signoff_run = ( signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(3) > $(2).log 2>&1; \
+	echo $$? > $(2).status ) &
 .PHONY: signoff
-signoff: gds eco-gds power-gds spare-gds spare-report
-	@status=0; \
-	signoff run signoff/ric.toml --out $(SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) || status=1; \
+signoff: gds eco-gds power-gds spare-gds spare-report metal-gds metal-spare-report metal-mask-report
+	@mkdir -p build/signoff
+	@$(call signoff_run,ric,$(SIGNOFF_OUT),) \
+	$(call signoff_run,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) \
+	$(call signoff_run,ric_power,$(POWER_SIGNOFF_OUT),$(POWER_SIGNOFF_FLAGS)) \
+	$(call signoff_run,ric_spare,$(SPARE_SIGNOFF_OUT),$(SPARE_SIGNOFF_FLAGS)) \
+	$(call signoff_run,ric_metal,$(METAL_SIGNOFF_OUT),$(METAL_SIGNOFF_FLAGS)) \
+	wait; status=0; \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT); do \
+		cat $$out.log; test "$$(cat $$out.status)" = 0 || { echo "FAIL sign-off of $$out"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=$(BUILD_DIR)/final.odb \
 			EQUIV_DATABASE=$(BUILD_DIR)/final.odb || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	signoff run signoff/ric_eco.toml --out $(ECO_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	signoff run signoff/ric_power.toml --out $(POWER_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(POWER_SIGNOFF_FLAGS) || status=1; \
-	for check in $(POWER_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	signoff run signoff/ric_spare.toml --out $(SPARE_SIGNOFF_OUT) -j 10 $(SIGNOFF_FLAGS) $(SPARE_SIGNOFF_FLAGS) || status=1; \
-	for check in $(SPARE_OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS) $(POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
@@ -1117,7 +1125,7 @@ METAL_COMMON := flow/config.tcl flow/power_config.tcl flow/metal_config.tcl flow
 	$(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
 metal_layout = mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports && $(2) METAL_START=$(METAL_START) $(call layout_command,$(1))
 METAL_ROUTE_EDIT ?=
-.PHONY: metal-edit metal-route metal-final metal-gds
+.PHONY: metal-edit metal-route metal-final metal-gds test-metal-route-clock
 $(METAL_BUILD)/%.odb: private BUILD_DIR := $(METAL_BUILD)
 
 $(eval $(call content_hash,metal_edit,flow/metal_edit.tcl flow/metal_loads.tcl $(METAL_COMMON) $(METAL_START)))
@@ -1156,3 +1164,164 @@ $(eval $(call content_hash,metal_gds,flow/gds.py $(METAL_BUILD)/final.odb))
 $(METAL_BUILD)/final.gds: $(HASH_DIR)/metal_gds
 	$(call timed,metal_gds,BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) $(PYTHON_EXE) flow/gds.py)
 metal-gds: $(METAL_BUILD)/final.gds
+
+# The route stage must stop when a touched net's wire lies beside an upper clock wire at less than
+# its double spacing: a planted met4 wire of metal_error on the next track.
+METAL_CHECK_DIR := build/checks/metal
+test-metal-route-clock: $(METAL_BUILD)/edited.odb
+	@rm -rf $(METAL_CHECK_DIR)/route && mkdir -p $(METAL_CHECK_DIR)/route/reports
+	@cp $(METAL_BUILD)/edited.odb $(METAL_BUILD)/metal_nets.txt $(METAL_CHECK_DIR)/route/
+	@cp $(METAL_BUILD)/reports/loads_before.tsv $(METAL_CHECK_DIR)/route/reports/
+	@if $(MAKE) --no-print-directory METAL_BUILD=$(METAL_CHECK_DIR)/route METAL_ROUTE_EDIT=tests/cases/metal_wire_beside_clock.tcl \
+		-o $(METAL_CHECK_DIR)/route/edited.odb $(METAL_CHECK_DIR)/route/routed.odb > $(METAL_CHECK_DIR)/route.log 2>&1; then \
+		echo "the route stage missed a wire beside a clock wire"; exit 1; \
+	fi; \
+	grep -hE "^planted|^FAIL .*metal_error|stage stops" $(LOG_DIR)/metal_route.log $(METAL_CHECK_DIR)/route.log; \
+	if grep -q "^FAIL .*spacing .* to metal_error" $(METAL_CHECK_DIR)/route.log \
+		&& grep -q "the route stage stops: the clock layer report fails" $(METAL_CHECK_DIR)/route.log \
+		&& test ! -e $(METAL_CHECK_DIR)/route/routed.odb; then \
+		echo "the route stage stops on a wire beside a clock wire"; \
+	else echo "the route stage failed for another reason"; exit 1; fi
+
+# checks of the metal ECO's layout
+# The project's own checks of release 1.0, run again on the metal ECO's final database, with the X
+# check and clock gate rules on the RTL with both patches, the spare check against the change list
+# and the mask change report. The equivalence check compares the final netlist with the synthesized
+# netlist and the RTL of both patches.
+metal_make = $(MAKE) --no-print-directory BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) ECO_START=$(ECO_START) \
+	-o $(METAL_BUILD)/final.odb -o $(METAL_BUILD)/final.def -o $(METAL_BUILD)/final.gds -o $(METAL_BUILD)/synth.v \
+	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(SPARE_BUILD)/final.odb -o $(SPARE_BUILD)/final.def \
+	-o $(SPARE_BUILD)/final.gds $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
+METAL_OWN_CHECKS := metal-check-sources metal-check-floorplan metal-check-scan metal-check-xprop metal-report-clock \
+	metal-report-clock-layers metal-check-equivalence metal-check-gates metal-spare-check metal-mask-report
+.PHONY: metal-checks $(METAL_OWN_CHECKS)
+metal-checks: $(METAL_OWN_CHECKS)
+
+metal-check-sources: $(METAL_BUILD)/final.odb
+	@$(metal_make) check-sources
+
+metal-check-floorplan: $(METAL_BUILD)/final.odb
+	@ln -sf final.odb $(METAL_BUILD)/placed.odb
+	@mkdir -p $(METAL_BUILD)/logs
+	@CHECK_STAGE=placed $(call layout_command,flow/check_floorplan.tcl) > $(METAL_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(METAL_BUILD)/logs/check_placed.log | sed "s/^/metal final: /"; exit $$status
+metal-check-floorplan: private BUILD_DIR := $(METAL_BUILD)
+
+metal-check-scan: $(METAL_BUILD)/final.odb
+	@$(metal_make) check-scan SCAN_DIR=$(METAL_CHECK_DIR)/scan SCAN_DATABASE=$(METAL_BUILD)/final.odb
+
+metal-check-xprop: $(METAL_TREE)/applied
+	@$(MAKE) --no-print-directory check-xprop RTL_FILES="$(METAL_RTL)" XPROP_DIR=$(METAL_CHECK_DIR)/xprop
+
+metal-report-clock: $(METAL_BUILD)/final.odb
+	@$(metal_make) report-clock
+
+metal-report-clock-layers: $(METAL_BUILD)/final.odb
+	@$(metal_make) report-clock-layers
+
+# The clock gates sit in modules that neither patch touches; the runs that do not read ID take the
+# RTL with both patches and the bench of release 1.0.
+metal-check-gates: $(METAL_TREE)/applied
+	@BENCH_COMPILE="$(call bench_compile,ric_tb,$(METAL_CHECK_DIR)/gates/obj)" \
+		tests/gates/check_gates.sh $(METAL_TREE) $(METAL_CHECK_DIR)/gates workload backpressure
+
+# equivalence, spare report and spare check of release 1.4
+# The equivalence check compares the final netlist with release 1.4's synthesized netlist and patched
+# RTL. The used spares of the change list stay in the netlist, with their cluster's tie cell while it
+# drives one of them.
+METAL_CHANGES := eco/metal_changes.tsv
+METAL_EQUIV_DIR := build/equiv_metal
+METAL_EQUIV_DATABASE ?= $(METAL_BUILD)/final.odb
+METAL_EQUIV_NETLIST = $(METAL_EQUIV_DIR)/$(basename $(notdir $(METAL_EQUIV_DATABASE))).v
+.PHONY: metal-check-equivalence test-equivalence-used-spare metal-spare-report metal-spare-check test-metal-spare-check
+
+metal-check-equivalence: $(METAL_EQUIV_DATABASE) $(METAL_BUILD)/synth.v
+	@$(metal_make) check-equivalence RTL_FILES="$(METAL_RTL)" EQUIV_DATABASE=$(METAL_EQUIV_DATABASE) EQUIV_DIR=$(METAL_EQUIV_DIR)
+
+# The cluster's unused xor2 takes the place of a used inverter with B on the tie cell's HI, which keeps
+# the logic: the check must pass and keep the tie cell. With B on LO the xor2 is a buffer, and the layout
+# job must fail with the xor2 among the suspects.
+test-equivalence-used-spare: private BUILD_DIR := $(METAL_BUILD)
+test-equivalence-used-spare: private RTL_FILES := $(METAL_RTL)
+test-equivalence-used-spare: $(METAL_EQUIV_DATABASE) $(METAL_BUILD)/synth.v
+	@$(metal_make) -s EQUIV_DATABASE=$(METAL_EQUIV_DATABASE) EQUIV_DIR=$(METAL_EQUIV_DIR) $(METAL_EQUIV_NETLIST)
+	@instance=$$(python3 tests/cases/equivalence_used_spare.py hi $(METAL_EQUIV_NETLIST) $(METAL_EQUIV_DIR)/used_spare_hi.v) || exit 1; \
+	if ! $(call equivalence_command,$(METAL_EQUIV_DIR)/used_spare_hi.v,$(METAL_BUILD)/synth.v,$(METAL_EQUIV_DIR)/used_spare_hi) \
+		> $(METAL_EQUIV_DIR)/used_spare_hi.log 2>&1; then \
+		grep -E "^(spare cells|FAIL)" $(METAL_EQUIV_DIR)/used_spare_hi.log; \
+		echo "the equivalence check fails $$instance with B on the tie cell's HI"; exit 1; \
+	fi; \
+	grep -E "^(spare cells: cluster|PASS)" $(METAL_EQUIV_DIR)/used_spare_hi.log; \
+	if ! grep -q "^spare cells: cluster .* keeps .*$$instance.*$${instance%_xor2}_tie;" $(METAL_EQUIV_DIR)/used_spare_hi.log; then \
+		echo "the equivalence check passed $$instance without keeping its tie cell"; exit 1; \
+	fi; \
+	python3 tests/cases/equivalence_used_spare.py lo $(METAL_EQUIV_NETLIST) $(METAL_EQUIV_DIR)/used_spare_lo.v > /dev/null || exit 1; \
+	if $(call equivalence_command,$(METAL_EQUIV_DIR)/used_spare_lo.v,$(METAL_BUILD)/synth.v,$(METAL_EQUIV_DIR)/used_spare_lo) \
+		> $(METAL_EQUIV_DIR)/used_spare_lo.log 2>&1; then \
+		echo "the equivalence check missed $$instance with B on LO"; exit 1; \
+	fi; \
+	grep "^FAIL" $(METAL_EQUIV_DIR)/used_spare_lo.log; \
+	if grep -q "^FAIL equivalence: layout job" $(METAL_EQUIV_DIR)/used_spare_lo.log \
+		&& grep -qF "suspect: $$instance " $(METAL_EQUIV_DIR)/used_spare_lo/layout/run.log; then \
+		echo "the equivalence check keeps $$instance on the tie cell's HI and rejects it on LO"; \
+	else echo "$$instance with B on LO failed for another reason"; exit 1; fi
+
+# spare report of release 1.4
+# Release 1.3's report on the metal ECO's final layout, with release 1.3's plan for the regions and
+# needs, and a row for each spare of the change list with the nets of its pins.
+$(METAL_BUILD)/reports/spare_report.rpt: private BUILD_DIR := $(METAL_BUILD)
+$(eval $(call content_hash,metal_spare_report,flow/spare_report.tcl $(SPARE_COMMON) $(METAL_CHANGES) $(SPARE_BUILD)/spare_plan.tsv $(METAL_BUILD)/final.odb))
+$(METAL_BUILD)/reports/spare_report.rpt: $(HASH_DIR)/metal_spare_report
+	@mkdir -p $(@D)
+	$(call timed,metal_spare_report,SPARE_PLAN=$(SPARE_BUILD)/spare_plan.tsv SPARE_CHANGES=$(METAL_CHANGES) \
+		$(call layout_command,flow/spare_report.tcl))
+metal-spare-report: $(METAL_BUILD)/reports/spare_report.rpt
+
+# Release 1.3's spare check on the final DEF, with the change list: each spare that it names has the
+# nets of its pin rows, every other spare stays on its tie net, and the report's rows of the used
+# spares agree.
+metal-spare-check: $(METAL_BUILD)/reports/spare_report.rpt
+	@python3 flow/spare_check.py $(METAL_BUILD)/final.def $(CELL_LEF) $(METAL_BUILD)/reports/spare_report.rpt $(METAL_CHANGES)
+
+# The check must reject the layout with two moved inputs of a used spare swapped, on those pins, and
+# with a spare off the change list moved from its tie net onto a used spare's output net, on that
+# pin: any other failure must be one that the check gives on the layout itself.
+test-metal-spare-check: $(METAL_BUILD)/reports/spare_report.rpt
+	@mkdir -p $(METAL_CHECK_DIR)/spare
+	@python3 flow/spare_check.py $(METAL_BUILD)/final.def $(CELL_LEF) $(METAL_BUILD)/reports/spare_report.rpt $(METAL_CHANGES) \
+		> $(METAL_CHECK_DIR)/spare/layout.log 2>&1; \
+	grep "^FAIL" $(METAL_CHECK_DIR)/spare/layout.log > $(METAL_CHECK_DIR)/spare/layout_failures.txt; \
+	for fault in swapped unlisted; do \
+		pin=$$(python3 tests/cases/spare_changed_pin.py $$fault $(METAL_BUILD)/final.def $(METAL_CHANGES) \
+			$(METAL_CHECK_DIR)/spare/$$fault.def) || exit 1; \
+		if python3 flow/spare_check.py $(METAL_CHECK_DIR)/spare/$$fault.def $(CELL_LEF) $(METAL_BUILD)/reports/spare_report.rpt \
+			$(METAL_CHANGES) > $(METAL_CHECK_DIR)/spare/$$fault.log 2>&1; then \
+			echo "the spare check missed $$pin ($$fault)"; exit 1; \
+		fi; \
+		case $$fault in \
+			swapped) expected="^FAIL used spares: $$pin is on net .*, the change list gives net " ;; \
+			unlisted) expected="^FAIL spare ties: $$pin is on net .*, not spare_[0-9]+_lo$$" ;; \
+		esac; \
+		if ! grep -E "$$expected" $(METAL_CHECK_DIR)/spare/$$fault.log; then \
+			grep "^FAIL" $(METAL_CHECK_DIR)/spare/$$fault.log; echo "the spare check failed $$pin ($$fault) for another reason"; exit 1; \
+		fi; \
+		if grep "^FAIL" $(METAL_CHECK_DIR)/spare/$$fault.log | grep -vE "^FAIL (used spares|spare ties): " \
+			| grep -vxF -f $(METAL_CHECK_DIR)/spare/layout_failures.txt; then \
+			echo "$$pin ($$fault) failed more than the spare's pins"; exit 1; \
+		fi; \
+	done; echo "the spare check rejects a used spare's pin off its listed net and a spare off the list leaving its tie net"
+
+# hand-off views of the metal ECO's layout, written and read back as release 1.0's are, with the
+# spare report and the mask change report. Nothing changes at the pins, so the abstract must equal
+# release 1.3's.
+.PHONY: metal-handoff metal-picture-routed
+metal-handoff: $(METAL_BUILD)/final.gds $(METAL_BUILD)/reports/spare_report.rpt $(METAL_BUILD)/reports/mask_changes.rpt spare-handoff
+	@$(metal_make) $(METAL_BUILD)/reports/handoff_check.rpt \
+		HANDOFF_REPORTS="$(METAL_BUILD)/reports/spare_report.rpt $(METAL_BUILD)/reports/mask_changes.rpt"
+	@if cmp -s $(SPARE_BUILD)/handoff/ric.lef $(METAL_BUILD)/handoff/ric.lef; then \
+		echo "PASS abstract: release 1.4's ric.lef equals release 1.3's"; \
+	else echo "FAIL abstract: release 1.4's ric.lef differs from release 1.3's"; exit 1; fi
+
+# The routed picture of the README shows the latest release, the metal ECO's layout.
+metal-picture-routed: $(METAL_BUILD)/final.odb
+	@$(metal_make) picture-routed

@@ -197,9 +197,10 @@ def clock_kind(design, masters, net):
 
 
 def read_report(path):
-    report = {"spares": [], "cluster": [], "source": [], "need": [], "farthest": [], "untestable": []}
+    report = {"spares": [], "cluster": [], "source": [], "need": [], "farthest": [], "untestable": [], "used": []}
     shapes = {
         "spares": r"spares (\d+)",
+        "used": r"used (\S+) cell (\S+) output((?: \S+ \S+)+) inputs((?: \S+ \S+)*)",
         "cluster": r"cluster (\d+) region (\d+|reach) centre (\S+) (\S+) tie (\S+) cells (\d+)",
         "source": r"source (\d+) (clk -|gate \S+|pclk -) net (\S+) leaf (\S+) distance (\S+) slew (\S+) room (\S+)",
         "need": r"need (\d+) (clk -|gate \S+|pclk -)",
@@ -224,6 +225,9 @@ def read_report(path):
                 elif kind == "farthest":
                     fields[1:3] = float(fields[1]), float(fields[2])
                     fields[4] = float(fields[4])
+                elif kind == "used":
+                    words = (fields[2] + fields[3]).split()
+                    fields[2:4] = [dict(zip(words[0::2], words[1::2]))]
             except ValueError:
                 raise Unreadable(f"{path} line {number}: a number does not read in '{line[:100]}'")
             report[kind].append(fields)
@@ -236,6 +240,39 @@ def read_report(path):
     return report
 
 
+def read_changes(path):
+    changes = {"spares": {}, "pins": {}}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if fields[0] == "spare" and len(fields) == 4 and SPARE.match(fields[1]):
+                if fields[1] in changes["spares"]:
+                    raise Unreadable(f"{path} line {number}: {fields[1]} is listed twice")
+                changes["spares"][fields[1]] = fields[2]
+            elif fields[0] == "pin" and len(fields) == 5 and all(fields[1:]):
+                if (fields[1], fields[2]) in changes["pins"]:
+                    raise Unreadable(f"{path} line {number}: {fields[1]} {fields[2]} is listed twice")
+                changes["pins"][(fields[1], fields[2])] = (None if fields[3] == "-" else fields[3],
+                                                           None if fields[4] == "-" else fields[4])
+            else:
+                raise Unreadable(f"{path} line {number}: '{line[:100]}'")
+    if not changes["spares"]:
+        raise Unreadable(f"{path}: no spare rows")
+    return changes
+
+
+def tied_net(masters, name, master, pin):
+    """Returns the net that a spare's pin has in the base layout: its cluster's tie net, or None."""
+    entry = masters[master]["pins"][pin]
+    cluster = SPARE.match(name).group(1)
+    if entry["direction"] == "INPUT" or (name == f"spare_{cluster}_tie" and pin == "LO"):
+        return f"spare_{cluster}_lo"
+    return None
+
+
 def verdict(name, problems, detail):
     for problem in problems[:SHOWN]:
         print(f"FAIL {name}: {problem}")
@@ -246,10 +283,12 @@ def verdict(name, problems, detail):
     return not problems
 
 
-def check(def_path, lef_path, report_path):
+def check(def_path, lef_path, report_path, changes_path=None):
     masters = read_lef(lef_path)
     design = read_def(def_path)
     report = read_report(report_path)
+    changes = read_changes(changes_path) if changes_path else {"spares": {}, "pins": {}}
+    used = changes["spares"]
     clusters, centres = clusters_of(design, masters)
     if not clusters:
         raise Unreadable(f"{def_path}: no spare cells")
@@ -270,35 +309,88 @@ def check(def_path, lef_path, report_path):
     ok &= verdict("spare cells", problems, f"{len(clusters)} clusters of {len(SPARE_CELLS)} cells with their masters")
 
     # ties
+    # A spare of the change list has the nets of its pin rows, and its other pins keep their tie net or
+    # stay open. Its tie cell's LO and HI may then reach it.
     problems = []
+    changed = []
+    expected_nets = {}
     for cluster, cells in sorted(clusters.items()):
         tie_net = f"spare_{cluster}_lo"
-        expected = set()
         for name in sorted(cells):
             master = design["components"][name][0]
             if master not in masters:
                 problems.append(f"{name}: {master} is not in the cell LEF")
                 continue
             for pin, entry in sorted(masters[master]["pins"].items()):
-                net = design["pin_net"].get((name, pin))
                 if entry["use"] in ("POWER", "GROUND"):
                     continue
-                if entry["direction"] == "INPUT":
-                    expected.add((name, pin))
-                    if net != tie_net:
-                        problems.append(f"{name} {pin} is on {'net ' + net if net else 'no net'}, not {tie_net}")
-                elif name == f"spare_{cluster}_tie" and pin == "LO":
-                    expected.add((name, pin))
-                    if net != tie_net:
-                        problems.append(f"{name} LO is on {'net ' + net if net else 'no net'}, not {tie_net}")
-                elif net is not None:
+                net = design["pin_net"].get((name, pin))
+                expected = tied_net(masters, name, master, pin)
+                if name in used:
+                    expected = changes["pins"].get((name, pin), (None, expected))[1]
+                    changed.append((name, pin, net, expected))
+                elif net != expected and expected is None:
                     problems.append(f"output {name} {pin} is on net {net}")
-        others = [f"{instance} {pin}" for instance, pin in design["nets"].get(tie_net, [])
-                  if (instance, pin) not in expected]
-        if others:
-            problems.append(f"{tie_net} also reaches {', '.join(others[:4])}")
-    ok &= verdict("spare ties", problems, f"every input of {sum(map(len, clusters.values()))} spare cells on its "
-                  "cluster's spare_<c>_lo, driven by its tie's LO alone; no spare output connected")
+                elif net != expected:
+                    problems.append(f"{name} {pin} is on {'net ' + net if net else 'no net'}, not {expected}")
+                if expected is not None:
+                    expected_nets.setdefault(expected, set()).add((name, pin))
+        tie_nets = [tie_net] + [net for (name, pin), (_, net) in changes["pins"].items()
+                                if name == f"spare_{cluster}_tie" and pin == "HI" and net]
+        for net in tie_nets:
+            others = [f"{instance} {pin}" for instance, pin in design["nets"].get(net, [])
+                      if (instance, pin) not in expected_nets.get(net, set())]
+            if others:
+                problems.append(f"{net} also reaches {', '.join(others[:4])}")
+    count = sum(map(len, clusters.values()))
+    detail = f"{count} spare cells" if not used else f"the {count - len(used)} spare cells off the change list"
+    ok &= verdict("spare ties", problems, f"every input of {detail} on its cluster's spare_<c>_lo, driven by its "
+                  "tie's LO alone; no spare output connected" + (" but those of the change list" if used else ""))
+
+    # used spares
+    if changes_path:
+        problems = []
+        for name, master in sorted(used.items()):
+            if name not in design["components"]:
+                problems.append(f"{name} of the change list is not in the DEF")
+            elif design["components"][name][0] != master:
+                problems.append(f"{name} is {design['components'][name][0]}, the change list gives {master}")
+        for name, pin, net, expected in changed:
+            if net != expected:
+                problems.append(f"{name} {pin} is on {'net ' + net if net else 'no net'}, "
+                                f"the change list gives {'net ' + expected if expected else 'no net'}")
+        for (name, pin), (before, after) in sorted(changes["pins"].items()):
+            if SPARE.match(name) and name not in used:
+                problems.append(f"the change list moves {name} {pin} without a spare row for {name}")
+            elif SPARE.match(name):
+                master = design["components"].get(name, (None,))[0]
+                if master in masters and pin not in masters[master]["pins"]:
+                    problems.append(f"{name} has no pin {pin}")
+                elif master in masters and before != tied_net(masters, name, master, pin):
+                    problems.append(f"the change list gives {name} {pin} as on {before or 'no net'} in the base layout")
+            elif name not in design["components"]:
+                problems.append(f"{name} of the change list is not in the DEF")
+            elif design["pin_net"].get((name, pin)) != after:
+                net = design["pin_net"].get((name, pin))
+                problems.append(f"{name} {pin} is on {'net ' + net if net else 'no net'}, "
+                                f"the change list gives {'net ' + after if after else 'no net'}")
+
+        # the report's rows of the used spares
+        rows = {row[0]: row for row in report["used"]}
+        for name, master in sorted(used.items()):
+            if name not in rows:
+                problems.append(f"the report has no used row for {name}")
+                continue
+            _, cell, reported = rows[name]
+            listed = {pin: expected or "-" for spare, pin, net, expected in changed if spare == name}
+            if cell != master or reported != listed:
+                problems.append(f"the report's used row for {name} differs from the change list")
+        problems += [f"the report has a used row for {name}, which the change list does not name"
+                     for name in sorted(rows) if name not in used]
+        ok &= verdict("used spares", problems, f"{len(used)} spares with the nets of the change list, "
+                      f"{len(changes['pins'])} changed pins in the DEF, and the report's used rows alike")
+    elif report["used"]:
+        ok &= verdict("used spares", [f"the report has {len(report['used'])} used rows, and no change list is given"], "")
 
     # clusters of the report
     problems = []
@@ -422,11 +514,11 @@ def check(def_path, lef_path, report_path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("FAIL usage: spare_check.py final.def cell.lef spare_report.rpt")
+    if len(sys.argv) not in (4, 5):
+        print("FAIL usage: spare_check.py final.def cell.lef spare_report.rpt [changes.tsv]")
         return 2
     try:
-        ok = check(*sys.argv[1:4])
+        ok = check(*sys.argv[1:])
     except (OSError, Unreadable) as error:
         print(f"FAIL input: {error}")
         return 2

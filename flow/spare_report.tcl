@@ -82,7 +82,8 @@ proc net_slew {net} {
 
 set regions {}
 set needs {}
-set channel [open $build_dir/spare_plan.tsv]
+set plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "$build_dir/spare_plan.tsv"}]
+set channel [open $plan]
 while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     switch [lindex $fields 0] {
@@ -92,13 +93,53 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# spares of the change list
+set used {}
+if {[info exists ::env(SPARE_CHANGES)]} {
+    set channel [open $::env(SPARE_CHANGES)]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "spare"} {
+            lappend used [lindex $fields 1]
+        }
+    }
+    close $channel
+    if {![llength $used]} {
+        error "$::env(SPARE_CHANGES) names no spare"
+    }
+}
+
 set report [open $reports/spare_report.rpt w]
-puts $report "# spare cells of release 1.3: clusters, the leaf inputs that can clock their flops, and reach"
+if {[llength $used]} {
+    puts $report "# spare cells of release 1.4: clusters, the spares in use, the leaf inputs that can clock their flops, and reach"
+} else {
+    puts $report "# spare cells of release 1.3: clusters, the leaf inputs that can clock their flops, and reach"
+}
 puts $report "spares $spare_count"
 dict for {number insts} $clusters {
     lassign [dict get $centres $number] x y
     puts $report [format "cluster %s region %s centre %.2f %.2f tie spare_%s_lo cells %d" \
         $number [dict get $regions $number] $x $y $number [llength $insts]]
+}
+foreach name $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$name of $::env(SPARE_CHANGES) is not in $stage_input"
+    }
+    set outputs {}
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [list [$mterm getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]]
+        if {[$iterm isOutputSignal]} {
+            lappend outputs {*}$pin
+        } else {
+            lappend inputs {*}$pin
+        }
+    }
+    puts $report [string trimright "used $name cell [[$inst getMaster] getName] output [join $outputs] inputs [join $inputs]"]
 }
 set sources 0
 dict for {number insts} $clusters {
