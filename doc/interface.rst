@@ -143,7 +143,7 @@ Frames on the stream are packets, each ending with mac_last on its CRC word, and
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot is ignored. pready is low while presetn is asserted or being released and high otherwise, so every access completes without wait states. An access to an address not listed completes with pslverr high, reads 0 and writes nothing. pstrb selects the bytes written in RW fields.
+Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot is ignored. pready is low while presetn is asserted or being released and high otherwise, so every access completes without wait states. An access to an address not listed completes with pslverr high, reads 0 and writes nothing. A write to a read-only register (RO in the table) completes with pslverr high and writes nothing from release 1.4, and a read of it completes with pslverr low. pstrb selects the bytes written in RW fields and has no effect on pslverr.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,8 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
    * - 0x000
      - ID
      - RO
-     - 0x52494302
-     - identification: 0x52494301 in release 1.0, 0x52494302 in release 1.1
+     - 0x52494303
+     - identification: 0x52494301 in release 1.0, 0x52494302 in releases 1.1 to 1.3, 0x52494303 in release 1.4
    * - 0x004
      - CTRL
      - RW
@@ -202,9 +202,9 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
      - INT_RATE
      - RW
      - 0
-     - bits 3:0 SHIFT: INT_STATUS.PACKET is set once every 2^SHIFT packets (release 1.1 only)
+     - bits 3:0 SHIFT: INT_STATUS.PACKET is set once every 2^SHIFT packets (from release 1.1)
 
-Release 1.1 differs from release 1.0 only in the ID value and the INT_RATE register. In release 1.0 the offset 0x028 is not listed, so an access to it completes with pslverr high, and INT_STATUS.PACKET behaves as in release 1.1 with SHIFT at 0.
+Release 1.1 differs from release 1.0 only in the ID value and the INT_RATE register. In release 1.0 the offset 0x028 is not listed, so an access to it completes with pslverr high, and INT_STATUS.PACKET behaves as in release 1.1 with SHIFT at 0. Releases 1.2 and 1.3 have the registers of release 1.1. Release 1.4 differs from release 1.3 only in the ID value and in the response to a write to ID, STATUS, PACKETS or FRAMING, which completes with pslverr low in releases 1.0 to 1.3. Reads of these registers are unchanged.
 
 irq is high while any bit of INT_STATUS is set together with its INT_ENABLE bit. It comes from a register. PACKETS and FRAMING are copies of the core's counters, brought over by status transfers. They wrap and are cleared only by rst_n (a transfer after presetn brings the core's current values). Reading them in the cycle of an update returns either the old or the new value.
 
@@ -256,6 +256,12 @@ Requests that meet
      - the lanes stall and dsp_ready falls; nothing is dropped
    * - Lanes writing one packet buffer in the same cycle
      - round-robin arbitration; the order of writes is free, the contents are fixed by address
+   * - Write to a read-only register in the first pclk cycle after presetn is released
+     - the access completes once pready is high, at the earliest two pclk cycles after release, with pslverr high, and writes nothing
+   * - Write to a read-only register in the cycle in which a status transfer updates PACKETS or FRAMING
+     - the write completes with pslverr high and writes nothing. The transfer's update is not lost. PACKETS and FRAMING take the values that it brings, and it sets INT_STATUS bits as it would without the write
+   * - Write with pstrb at 0
+     - to a read-only register or an address not listed, pslverr is high as with any other pstrb. To a RW register or COMMAND, pslverr is low and no field is written, but a write to CTRL or INTERVAL still launches a configuration transfer
 
 Reset and start-up
 ------------------
