@@ -202,3 +202,33 @@ The plan of release 1.3 (spare cells in the base layers, as an ECO on release 1.
      - low
      - Each window is sized from the LEF widths, the padding and the taps (62.1 um of cells with the clock buffer, 63.0 um with the padding).
      - the place stage's report of every spare placed inside its window (``build/ric_spare/reports/spare_place.rpt``), and sign-off's placement and frozen checks on the spare layout
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4 (the read-only write error as a metal-only ECO on release 1.3's spares) was read against release 1.3's layout and spare report, the cells' Liberty views and the flow's scripts. The reading added R23 to R25, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The spares are size-2 cells. At the slow corner an a21oi_2 or o21ai_2 reaches the 0.75 ns limit near 38 fF, about 165 um of met3, and a tapped decode net's weak driver can be pushed past its slew or capacitance limit. A metal-only change can neither size nor buffer.
+     - high
+     - Each flop's term comes from its nearest cluster, and a long branch from the cluster's buf_4. A net is tapped only where its driver keeps its limits with the added wire and pin. The change list comes with a table of each touched net's load and slew before and after, and the route stage stops on a miss (specification, Release 1.4 metal ECO).
+     - sign-off's slew and capacitance checks on ric_metal, and the loads table (metal_loads.rpt) in the ECO's record
+   * - R24
+     - Held wires carry no non-default rule, so the router keeps only the minimum spacing from a held clock wire. On met4 a new wire on the next track would sit 0.47 um from a doubled clock wire, under its 0.60 um.
+     - medium
+     - Before the route, every upper clock wire on met3 and met4 is covered by an obstruction widened by the extra spacing. After it, the clock layer report stops the stage on a fault, which is cleared by routing again (specification, Release 1.4 metal ECO).
+     - the clock layer report on release 1.4's layout, also one of ric_metal's project checks, and ``make test-metal-route-clock``, in which the route stage stops on a planted met4 wire of metal_error 0.47 um beside the pclk net
+   * - R25
+     - The equivalence flow's rule of leaving out spares whose inputs are all tied also matched the conb_1, which has no input. A used spare with an input on LO, as spare_01_a21oi's B1 is, or on HI would be left undriven and read 0.
+     - low
+     - A cluster's conb_1 is kept while its HI or LO reaches a used spare, and tie nets may reach the used spares of their own cluster (specification, Release 1.3 spare ECO).
+     - equivalence of release 1.4's netlist with the patched RTL (``make metal-check-equivalence``), and ``make test-equivalence-used-spare``: a used spare with an input on HI passes and keeps the tie cell, and fails when that input is moved to LO

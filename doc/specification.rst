@@ -999,7 +999,7 @@ A leaf input is a usable clock source for a cluster when the Manhattan distance 
 Scan and test
 ~~~~~~~~~~~~~
 
-The spare flops are on no scan chain. The project's scan and floorplan checks leave a flop off the chain rules only while its name marks it as a spare (spare_<c>_) and its clock pin is on its own cluster's tie net, so a spare that a later change puts to use is held to the chain rules again (design review, R21). Every pin of a spare is untestable in the base layout: its inputs are tied and its outputs unobserved. The spare report counts two stuck-at faults on every signal pin of every spare, 6,936 uncollapsed faults, beside release 1.2's netlist. The project's equivalence flow takes the spare cells off the layout netlist by name, only while every input of each is on its cluster's tie net, and its log says how many it left out.
+The spare flops are on no scan chain. The project's scan and floorplan checks leave a flop off the chain rules only while its name marks it as a spare (spare_<c>_) and its clock pin is on its own cluster's tie net, so a spare that a later change puts to use is held to the chain rules again (design review, R21). Every pin of a spare is untestable in the base layout: its inputs are tied and its outputs unobserved. The spare report counts two stuck-at faults on every signal pin of every spare, 6,936 uncollapsed faults, beside release 1.2's netlist. The project's equivalence flow leaves a spare off the layout netlist only while every input is on its cluster's tie net and no output is connected, keeps a cluster's tie cell while its LO or HI reaches a used spare (design review, R25), and names in its log the spares and tie cells that it kept and left out.
 
 Stages
 ~~~~~~
@@ -1040,7 +1040,7 @@ Stages
      - the spare report, on the final layout extracted at the typical corner
      - reports/spare_report.rpt
 
-The route stage keeps the rules of release 1.2's stages: every start cell's place and master is compared with its start before the route. The router routes only the tie nets, but it may move a neighbour's wire where a tie net or a new pin takes its track. The global router's layer jumpers mend antennas on the routed nets, and a net that still breaks the rule stops the flow. The clock layer report and release 1.0's clock spacing stage run again, since the router can move the clock trunks. No functional net changes, so setup, hold, insertion and skew must stay within 20 ps of release 1.2's figures. ``make spare-check`` reads the final DEF and the cell LEF beside the spare report, and fails unless every spare input is on its cluster's tie net, no spare output is connected, the clusters and centres match the report, every register lies within 200 um of a centre and is served, and every need has a usable source whose kind, distance and leaf it traces in the DEF.
+The route stage keeps the rules of release 1.2's stages: every start cell's place and master is compared with its start before the route. The router routes only the tie nets, but it may move a neighbour's wire where a tie net or a new pin takes its track. The global router's layer jumpers mend antennas on the routed nets, and a net that still breaks the rule stops the flow. The clock layer report and release 1.0's clock spacing stage run again, since the router can move the clock trunks. No functional net changes, so setup, hold, insertion and skew must stay within 20 ps of release 1.2's figures. ``make spare-check`` reads the final DEF and the cell LEF beside the spare report, and fails unless every spare input is on its cluster's tie net, no spare output is connected, the clusters and centres match the report, every register lies within 200 um of a centre and is served, and every need has a usable source whose kind, distance and leaf it traces in the DEF. Given a change list, it holds each spare that the list names to the list's nets rather than to the tie net, and checks the report's rows of the used spares against the list.
 
 Frozen table and goals
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1070,5 +1070,291 @@ The spare ECO's sign-off configuration, ``signoff/ric_spare.toml``, includes the
      - release 1.2's goal; the spares add leakage only
 
 The results, with the run that made them, are in the run record Release 1.3 spare ECO.
+
+Release 1.4 metal ECO
+---------------------
+
+Release 1.4 makes a write to a read-only register an error and changes ID to 0x52494303 (interface, Registers). It is a metal-only change on release 1.3's final database, which wires eight spares of cluster 01 in metal and vias alone, so the base masks of release 1.3 serve again. The RTL, reference model and testbench of release 1.4 are the patches ``eco/ro_error_*.patch``, which ``make metal-tree`` applies after release 1.1's patches to a copy under ``build/eco_metal``. The patched RTL is synthesized as release 1.0's was, for sign-off's comparison. Releases 1.0 to 1.3 still build as before. The metal ECO's stages read release 1.3's final database and write their own databases to ``build/ric_metal``, one a stage, and each stage reruns only when its inputs change.
+
+Change
+~~~~~~
+
+The patch changes ric_regs alone. In a capture, pslverr's next value becomes ``!mapped || (pwrite && read_only)``, where read_only holds at the offsets (paddr[5:2]) 0, 4, 5 and 6 of ID, STATUS, PACKETS and FRAMING. A write to them wrote nothing in release 1.3 either, so only the response changes. ID's bit 0 becomes 1, which the read value gives at offset 0 with paddr[11:6] at zero. The read value is already zero when paddr[11:6] is not, and an unmapped access already errs, so the error term needs no term of paddr[11:6]. Two register inputs change, the D inputs of u_regs.pslverr and u_regs.prdata[0].
+
+Change list
+~~~~~~~~~~~
+
+The change list, ``eco/metal_changes.tsv``, names each spare used with its term, and every pin whose net changes with its nets in releases 1.3 and 1.4. It is derived from the patched RTL and release 1.3's netlist at the two flops. Both flops sit in the south strip by the APB pins, on the leaf net clknet_leaf_0_pclk.
+
+In release 1.3, pslverr's D comes from the a22o eco__39830_, X = capture & A2 | pslverr & !capture, with A2 on eco_net_33063, which is !mapped from the o21ai_1 eco__24120_. The change moves A2 to the new error term. prdata[0]'s D comes from the o2bb2ai_1 eco__34199_, Y = (A1_N & A2_N) | !(B1 | B2), with A1_N on prdata[0], A2_N on !capture, B1 on eco_net_33161 = !(capture & paddr[11:6] at zero) and B2 on net9073, the inverted read value bit 0 (buf_2 load_slew9868 behind the a2111oi eco__34198_). The change moves B2 to the inverse of read bit 0 or offset 0, so Y gains capture & paddr[11:6] at zero & offset 0. The spares take paddr[5:2] and pwrite from the nets of their input buffers, and two decode terms from release 1.3, eco_net_33059 = !(paddr[3] & paddr[2]) from the or2_2 eco__24113_ and eco_net_33060 = paddr[5:4] at zero from the inv_1 eco__24116_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+     - Term
+   * - spare_01_nor2_a (nor2_2)
+     - A net6970 (paddr[2]), B net6971 (paddr[3])
+     - metal_low_zero
+     - paddr[3:2] at zero
+   * - spare_01_mux2 (mux2_2)
+     - S net6972 (paddr[4]), A0 metal_low_zero, A1 eco_net_33059
+     - metal_read_only_low
+     - paddr[4:2] at 0, 4, 5 or 6
+   * - spare_01_nand2_a (nand2_2)
+     - A net6999 (pwrite), B metal_read_only_low
+     - metal_read_only_write_n
+     - not a write with paddr[4:2] at 0, 4, 5 or 6
+   * - spare_01_inv_a (inv_2)
+     - A eco_net_33063
+     - metal_mapped
+     - mapped
+   * - spare_01_o21ai (o21ai_2)
+     - A1 net6973 (paddr[5]), A2 metal_read_only_write_n, B1 metal_mapped
+     - metal_error
+     - !mapped | (pwrite & !paddr[5] & metal_read_only_low), to A2 of eco__39830_
+   * - spare_01_nand2_b (nand2_2)
+     - A eco_net_33060, B metal_low_zero
+     - metal_offset_id_n
+     - not offset 0
+   * - spare_01_a21oi (a21oi_2)
+     - A1 net9073, A2 metal_offset_id_n, B1 spare_01_lo
+     - metal_read_bit_0
+     - read bit 0 or offset 0
+   * - spare_01_inv_b (inv_2)
+     - A metal_read_bit_0
+     - metal_read_bit_0_n
+     - its inverse, to B2 of eco__34199_
+
+The list moves 26 pins, the spares' 24 and A2 of eco__39830_ and B2 of eco__34199_. The a21oi's B1 stays on the tie net, so the cluster's conb_1 stays in use. Cluster 01's nor2_b, xor2, buf_4, dlygate4sd3_1, both flops and clkbuf_4 stay tied and unused.
+
+Each flop's term comes from its nearest cluster, and no branch is long enough to need the cluster's buf_4 (design review, R23). Cluster 01's centre lies at (269.10, 27.20) um, and the next cluster, 02, is about 180 um from both flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place (um)
+     - Distance to cluster 01 (um)
+   * - u_regs.pslverr
+     - (268.64, 19.04)
+     - 8.6
+   * - u_regs.prdata[0]
+     - (270.48, 24.48)
+     - 4.1
+
+Loads
+~~~~~
+
+The spares are size-2 cells, a tapped decode net's driver can be weak, and a metal-only change can neither size nor buffer (design review, R23). A net is therefore tapped only where its driver keeps its limits with the added wire and pin. The edit stage extracts release 1.3's layout at ss_100C_1v60 and records each touched net's load and slew, and the route stage does the same on the routed layout and writes both into ``build/ric_metal/reports/metal_loads.rpt``. It stops when a touched net exceeds sign-off's 0.75 ns data transition or its driver's Liberty capacitance limit.
+
+A first change list tapped the o2bb2ai_1's output eco_net_33181, with a nor2_2 input and 46 um of wire, which reached 0.755 ns, and the route stage stopped on it. That list also loaded _01422_ (nor2_2, 0.459 to 0.702 ns) and eco_net_33161 (nand2_1, 0.348 to 0.697 ns). Release 1.4's list taps only the nets of input buffers (buf_2, clkbuf_4), the or2_2, the inv_1 and the o21ai_1, and moves the o2bb2ai's B2 instead of loading its output.
+
+.. list-table:: Touched nets at ss_100C_1v60, release 1.3 to release 1.4
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Load (fF)
+     - Capacitance limit (fF)
+     - Slew (ns)
+   * - spare_01_lo
+     - conb_1
+     - 145.40 to 75.66
+     - none
+     - 0.006 to 0.004
+   * - net6970
+     - buf_2
+     - 46.12 to 54.52
+     - 198.7
+     - 0.361 to 0.423
+   * - net6971
+     - buf_2
+     - 44.29 to 60.23
+     - 198.7
+     - 0.347 to 0.467
+   * - metal_low_zero
+     - nor2_2
+     - 11.98
+     - 86.1
+     - 0.252
+   * - net6972
+     - buf_2
+     - 54.43 to 54.91
+     - 198.7
+     - 0.423 to 0.426
+   * - eco_net_33059
+     - or2_2
+     - 3.64 to 10.11
+     - 190.4
+     - 0.114 to 0.146
+   * - metal_read_only_low
+     - mux2_2
+     - 8.33
+     - 186.8
+     - 0.117
+   * - net6999
+     - buf_2
+     - 31.10 to 43.80
+     - 198.7
+     - 0.249 to 0.343
+   * - metal_read_only_write_n
+     - nand2_2
+     - 7.01
+     - 184.0
+     - 0.114
+   * - eco_net_33063
+     - o21ai_1
+     - 14.58 to 13.40
+     - 47.6
+     - 0.503 to 0.468
+   * - metal_mapped
+     - inv_2
+     - 8.27
+     - 209.7
+     - 0.105
+   * - net6973
+     - clkbuf_4
+     - 51.37 to 64.90
+     - 330.5
+     - 0.256 to 0.315
+   * - metal_error
+     - o21ai_2
+     - 19.98
+     - 82.4
+     - 0.418
+   * - eco_net_33060
+     - inv_1
+     - 14.38 to 26.47
+     - 115.4
+     - 0.189 to 0.334
+   * - metal_offset_id_n
+     - nand2_2
+     - 7.51
+     - 184.0
+     - 0.116
+   * - net9073
+     - buf_2
+     - 19.96 to 43.34
+     - 198.7
+     - 0.170 to 0.341
+   * - metal_read_bit_0
+     - a21oi_2
+     - 10.57
+     - 77.8
+     - 0.256
+   * - metal_read_bit_0_n
+     - inv_2
+     - 22.70
+     - 209.7
+     - 0.172
+
+The worst slew is 0.468 ns, on eco_net_33063, 0.503 ns in release 1.3, since its load changed from the a22o's pin to the inverter's.
+
+Routing
+~~~~~~~
+
+The edit stage moves the pins and destroys the touched nets' wires. Those wires have no li1 segment, and they reach the pins through mcon vias whose li1 part is the size of the contact and lies on the pin, so the li1 mask keeps release 1.3's shapes. The new wires reach their pins the same way.
+
+The router moves neighbours' wires of ordinary nets. In one session, the route stage therefore makes every other net special with a copy of its wires as special wiring (33,164 nets, 588,455 shapes) and sets the net's own wires aside, so that the router loads the copies as fixed and moves none. Held wires carry no non-default rule, and the router would keep only the minimum spacing from a held clock wire (design review, R24). Every met3 and met4 wire of the 748 upper clock nets, whose rule is clock_double, is therefore covered by an obstruction widened by 0.3 um on each side, the double spacing of 0.6 um less the minimum of 0.3 um (4,827 wires). The 18 touched nets are routed on met1 to met4 without timing, and the router cures antennas by layer changes alone, so it adds no cell. The held wires are then given back, and the copies and obstructions dropped. The router's own report of this route lists only held clock wires against the obstructions, which are gone after it.
+
+The stage then runs the router's rule check on the whole layout and the antenna check, and after the session the clock layer report on the routed DEF and the loads at the slow corner. It keeps its result only when all of them pass. In release 1.4 the rule check and the antenna check find no violation, and all 748 upper clock nets lie on met3 and met4 at double width with no spacing fault. A spacing fault is cleared by routing again, since no cell may move. A comparison of the DEFs of releases 1.3 and 1.4 shows components, pins, special nets, vias and blockages identical, and only the 18 touched nets' entries differ. met5 and via4 stay as release 1.3 drew them, and since no cell is added or moved, the fill and the supply connections stay as they are and the routed database is the final one.
+
+Timing
+~~~~~~
+
+No clk register changes its inputs and no clock net its wires, so the setup, hold, insertion and skew of clk must stay within 20 ps of release 1.3's figures, which ``make metal-check-band`` checks on sign-off's results of the two releases. The route stage times the two changed pclk paths on the routed layout's extraction and writes their slacks to ``metal_timing.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup slack at ss_100C_1v60 (ns)
+     - Hold slack at ff_n40C_1v95 (ns)
+   * - u_regs.pslverr
+     - 7.894
+     - 0.340
+   * - u_regs.prdata[0]
+     - 7.062
+     - 0.351
+
+Mask change report
+~~~~~~~~~~~~~~~~~~
+
+The mask change report compares the GDS of releases 1.3 and 1.4 layer by layer, as a mask is made. For each layer and datatype it takes the merged region of all shapes in the flattened top cell ric of each release and counts the polygons of their exclusive or. Every layer that differs is listed with its shapes in both releases and its differing shapes, and a layer present in one GDS only is listed too. The report fails when any layer below mcon differs, li1 included, or when a GDS, its top cell ric or a layer can't be read. The route can change only mcon, met1 to met4 and via to via3, and li1, met5 and via4 can't differ. The report is a hand-off view (integration, Release 1.4).
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Input
+     - Work
+     - Output
+   * - metal_synth
+     - synthesis script of release 1.0
+     - RTL of ``build/eco_metal``
+     - synthesis of the patched RTL, with the same script, constraints and settings
+     - synth.v
+   * - metal_edit
+     - flow/metal_edit.tcl, flow/metal_loads.tcl
+     - release 1.3's final.odb, the change list
+     - spares and masters checked, pins moved, touched nets' wires destroyed; loads of the touched nets on release 1.3's layout
+     - edited.odb, reports/loads_before.tsv
+   * - metal_route
+     - flow/metal_route.tcl, flow/metal_loads.tcl, flow/metal_loads.py
+     - edited.odb
+     - route of the touched nets with every other wire held and the clock guard; rule and antenna checks, clock layer report, loads and pclk timing, the result kept only when all pass
+     - routed.odb, reports/metal_loads.rpt, reports/metal_clock_layers.rpt, reports/metal_timing.tsv
+   * - metal_final
+     -
+     - routed.odb
+     - the routed database taken as final, since fill and supplies stay as they are
+     - final.odb, final.def
+   * - metal_gds
+     - flow/gds.py
+     - final.odb
+     - GDS
+     - final.gds
+   * - metal_spare_report
+     - flow/spare_report.tcl
+     - final.odb, the change list, release 1.3's plan
+     - the spare report on the final layout, with a row for each used spare
+     - reports/spare_report.rpt
+   * - metal_mask_report
+     - flow/mask_compare.py
+     - release 1.3's and 1.4's final.gds
+     - the mask change report
+     - reports/mask_changes.rpt
+
+The edit and route stages compare every start cell's place and master with its start, and stop if one differs. The edit takes about 4 s, the route 11 s, each loads step 9 s and the GDS 66 s. ``make metal-checks`` runs the project's checks of release 1.0 on the final database, the equivalence check of the final netlist against the patched RTL and its synthesized netlist, the spare check with the change list and the mask change report.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The metal ECO's sign-off configuration, ``signoff/ric_metal.toml``, includes the same locked limits. Its [frozen] table starts at release 1.3's final DEF and keeps pins, pin order, outline, placement, base layers, clock tree and the layers met5 and via4, with no exception. No flop or clock pin changes, so the clock tree and the placement hold as they are. Logic is not kept, since two register inputs change, and the equivalence check holds the final netlist to the patched RTL instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - the spares are release 1.3's cells, wired in place, and the router adds no cell
+   * - nets_rerouted
+     - 18
+     - the nine nets of release 1.3 that gain or lose a pin, the eight new nets and the tie net spare_01_lo, whose pins leave it; every other wire is held, so the router moves no neighbour
+   * - power_mw
+     - 95.0
+     - release 1.2's goal; the change adds eight small gates on the register file's APB nets
+
+The results, with the run that made them, are in the run record Release 1.4 metal ECO.
 
 .. include:: prob_tables.rst
