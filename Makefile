@@ -1108,11 +1108,44 @@ metal-tree: $(METAL_TREE)/applied
 
 $(METAL_BUILD)/synth.v: private BUILD_DIR := $(METAL_BUILD)
 $(METAL_BUILD)/synth.v: private RTL_FILES := $(METAL_RTL)
-$(eval $(call content_hash,metal_synth,$(SYNTH_INPUTS) $(ECO_PATCHES) $(METAL_PATCHES) $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
+$(eval $(call content_hash,metal_synth,$(SYNTH_INPUTS) $(ECO_PATCHES) eco/ro_error_rtl.patch $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
 $(METAL_BUILD)/synth.v: $(HASH_DIR)/metal_synth | $(METAL_TREE)/applied
 	@mkdir -p $(METAL_BUILD)
 	$(call timed,metal_synth,$(synth_command))
 metal-synth: $(METAL_BUILD)/synth.v
+
+# The registers run must pass on release 1.4's RTL and fail on release 1.3's and on two wrong versions
+# of release 1.4's: a read-only error on every offset below 0x8, and ID bit 0 set outside the
+# paddr[11:6] gate. The four benches are built and run side by side.
+RO_ERROR_FAULTS := low_offsets id_ungated
+RO_ERROR_VERSIONS := 1.4 1.3 $(RO_ERROR_FAULTS)
+.PHONY: test-ro-error-runs
+test-ro-error-runs: $(METAL_TREE)/applied $(ECO_TREE)/applied
+	@for version in $(RO_ERROR_VERSIONS); do \
+		folder=$(METAL_CHECK_DIR)/ro_error_$$version; rm -rf $$folder; mkdir -p $$folder; \
+		case $$version in \
+			1.4) rtl="$(METAL_RTL)";; \
+			1.3) rtl="$(ECO_RTL)";; \
+			*) cp -r $(METAL_TREE)/rtl $$folder/; \
+				patch -s -p1 -d $$folder < tests/cases/ro_error_$$version.patch || exit 1; \
+				rtl="$(addprefix $$folder/,$(RTL_FILES))";; \
+		esac; \
+		( $(call bench_compile,ric_tb,$$folder/obj) $(KIT_CELL_MODELS) $$rtl tb/models/*.v \
+			$(addprefix $(METAL_TREE)/,$(BENCH_FILES)) > $$folder/build.log 2>&1 \
+			&& timeout 120 $$folder/obj/ric_tb +test=registers +period_ns=12.5 > $$folder/registers.log 2>&1; \
+			echo $$? > $$folder/status ) & \
+	done; wait; \
+	for version in $(RO_ERROR_VERSIONS); do \
+		folder=$(METAL_CHECK_DIR)/ro_error_$$version; \
+		test -s $$folder/obj/ric_tb || { tail -5 $$folder/build.log; echo "the bench of $$version did not build"; exit 1; }; \
+		if test $$version = 1.4; then \
+			if test "$$(cat $$folder/status)" = 0 && grep -q "^BENCH PASS" $$folder/registers.log && ! grep -q "BENCH FAIL" $$folder/registers.log; then \
+				echo "the registers run passes on release 1.4's RTL"; \
+			else grep -m 3 -E "ERROR|FAIL" $$folder/registers.log; echo "the registers run fails on release 1.4's RTL"; exit 1; fi; \
+		elif grep -q "^BENCH FAIL" $$folder/registers.log; then \
+			grep -m 1 "ERROR" $$folder/registers.log; \
+		else tail -3 $$folder/registers.log; echo "the registers run missed $$version or did not finish"; exit 1; fi; \
+	done; echo "the registers run rejects release 1.3's RTL and every fault: $(RO_ERROR_FAULTS)"
 
 # metal ECO stages
 # The change list moves spare pins off their tie nets and joins them to the register file's logic on
@@ -1193,9 +1226,21 @@ metal_make = $(MAKE) --no-print-directory BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$
 	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(SPARE_BUILD)/final.odb -o $(SPARE_BUILD)/final.def \
 	-o $(SPARE_BUILD)/final.gds $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 METAL_OWN_CHECKS := metal-check-sources metal-check-floorplan metal-check-scan metal-check-xprop metal-report-clock \
-	metal-report-clock-layers metal-check-equivalence metal-check-gates metal-spare-check metal-mask-report
-.PHONY: metal-checks $(METAL_OWN_CHECKS)
+	metal-report-clock-layers metal-check-equivalence metal-check-gates metal-spare-check metal-mask-report metal-check-band
+.PHONY: metal-checks $(METAL_OWN_CHECKS) test-metal-check-band
 metal-checks: $(METAL_OWN_CHECKS)
+
+# Setup and hold slack, clk latency and skew in sign-off's runs of releases 1.3 and 1.4 must agree
+# within 20 ps; the check must reject a report whose setup slack moved by 50 ps.
+metal-check-band:
+	@python3 flow/metal_band.py $(SPARE_SIGNOFF_OUT)/report.json $(METAL_SIGNOFF_OUT)/report.json 0.020
+
+test-metal-check-band:
+	@mkdir -p $(METAL_CHECK_DIR)
+	@python3 tests/cases/band_shifted_report.py $(METAL_SIGNOFF_OUT)/report.json $(METAL_CHECK_DIR)/shifted_report.json
+	@if python3 flow/metal_band.py $(SPARE_SIGNOFF_OUT)/report.json $(METAL_CHECK_DIR)/shifted_report.json 0.020 \
+		> $(METAL_CHECK_DIR)/band.log; then echo "the band check missed a setup slack 50 ps off"; exit 1; fi; \
+	grep "^FAIL band setup slack" $(METAL_CHECK_DIR)/band.log && echo "the band check rejects a setup slack 50 ps off"
 
 metal-check-sources: $(METAL_BUILD)/final.odb
 	@$(metal_make) check-sources
