@@ -451,20 +451,24 @@ unit:
 	BUILD_DIR=$(abspath $(UNIT_DIR))/coder tests/unit/run_ric_coder.sh
 
 # continuous integration
-# Three lanes side by side: the sign-off command's bench, coverage and mutants checks and the ECO
-# configurations' checks in one, the model and the unit tests in another, and the flow through
-# placement with its own checks in the third. Each lane's steps run in order and stop the lane on a
-# failure; each lane's output is printed whole when it ends, and the last line counts the steps.
+# Four lanes side by side: the sign-off command's bench, coverage and mutants checks and the ECO
+# configurations' checks in one, release 1.4's model tests, bench checks and failing versions in
+# another, the model and the unit tests in a third, and the flow through placement with its own checks
+# in the fourth. Each lane's steps run in order and stop the lane on a failure; each lane's output is
+# printed whole when it ends, and the last line counts the steps.
 CI_BENCH_STEPS := ci-signoff ci-eco
+CI_METAL_STEPS := ci-metal
 CI_UNIT_STEPS := ci-model ci-unit
 CI_FLOW_STEPS := ci-flow ci-equivalence ci-early ci-checks
-CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
-.PHONY: ci ci-lane-bench ci-lane-unit ci-lane-flow $(CI_STEPS)
+CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS) $(CI_METAL_STEPS)
+.PHONY: ci ci-lane-bench ci-lane-metal ci-lane-unit ci-lane-flow $(CI_STEPS)
 ci:
-	$(MAKE) -j3 --output-sync=recurse ci-lane-bench ci-lane-unit ci-lane-flow
+	$(MAKE) -j4 --output-sync=recurse ci-lane-bench ci-lane-metal ci-lane-unit ci-lane-flow
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 ci-lane-bench:
 	$(MAKE) $(CI_BENCH_STEPS)
+ci-lane-metal:
+	$(MAKE) $(CI_METAL_STEPS)
 ci-lane-unit:
 	$(MAKE) $(CI_UNIT_STEPS)
 ci-lane-flow:
@@ -490,6 +494,14 @@ ci-eco:
 	$(MAKE) test-int-rate-runs
 	signoff run signoff/ric_power.toml --only lock,design --out build/signoff-ci-power -j 8
 	signoff run signoff/ric_spare.toml --only lock,design --out build/signoff-ci-spare -j 8
+
+# release 1.4: the model's tests with both patches, the metal configuration's lock, design and bench
+# checks, and the registers run on release 1.3's RTL and two wrong versions of release 1.4's
+ci-metal:
+	$(MAKE) metal-tree
+	cd $(METAL_TREE) && python3 -m unittest -q
+	signoff run signoff/ric_metal.toml --only lock,design,bench --out build/signoff-ci-metal -j 8
+	$(MAKE) test-ro-error-runs
 
 ci-flow:
 	$(MAKE) place check-floorplan test-floorplan-check
