@@ -1282,6 +1282,43 @@ metal-check-gates: $(METAL_TREE)/applied
 	@BENCH_COMPILE="$(call bench_compile,ric_tb,$(METAL_CHECK_DIR)/gates/obj)" \
 		tests/gates/check_gates.sh $(METAL_TREE) $(METAL_CHECK_DIR)/gates workload backpressure
 
+# mask change report of release 1.4
+# Each layer of release 1.4's GDS is compared with release 1.3's as its mask is made, and any layer
+# below mcon that differs fails the report. A failing report is left as mask_changes.rpt.new.
+MASK_CHECK_DIR := $(METAL_CHECK_DIR)/mask
+.PHONY: metal-mask-report test-mask-report
+$(eval $(call content_hash,metal_mask,flow/mask_compare.py $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds))
+$(METAL_BUILD)/reports/mask_changes.rpt: $(HASH_DIR)/metal_mask
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(PYTHON_EXE) flow/mask_compare.py $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds $@.new
+	@mv $@.new $@
+metal-mask-report: $(METAL_BUILD)/reports/mask_changes.rpt
+	@tail -1 $<
+
+# The report must fail a copy of release 1.3's GDS with one poly shape of a placed cell enlarged, and
+# a copy with one diff shape enlarged in a cell placed once, each on that layer alone, and pass release
+# 1.3's GDS against itself.
+test-mask-report: $(SPARE_BUILD)/final.gds
+	@mkdir -p $(MASK_CHECK_DIR)
+	@rm -f $(MASK_CHECK_DIR)/*.rpt
+	@$(PYTHON_EXE) tests/cases/mask_changed_base.py $(SPARE_BUILD)/final.gds $(MASK_CHECK_DIR)/poly.gds $(MASK_CHECK_DIR)/diff.gds
+	@for layer in poly diff; do \
+		if $(PYTHON_EXE) flow/mask_compare.py $(SPARE_BUILD)/final.gds $(MASK_CHECK_DIR)/$$layer.gds $(MASK_CHECK_DIR)/$$layer.rpt \
+			> $(MASK_CHECK_DIR)/$$layer.log 2>&1; then \
+			echo "the mask change report missed the enlarged $$layer shape"; exit 1; \
+		fi; \
+		tail -1 $(MASK_CHECK_DIR)/$$layer.log; \
+		if ! tail -1 $(MASK_CHECK_DIR)/$$layer.rpt | grep -qx "FAIL mask changes: base layer $$layer\.drawing [0-9]*/[0-9]* differs"; then \
+			echo "the mask change report failed the $$layer copy for another reason"; exit 1; \
+		fi; \
+	done
+	@if $(PYTHON_EXE) flow/mask_compare.py $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/final.gds $(MASK_CHECK_DIR)/same.rpt \
+		> $(MASK_CHECK_DIR)/same.log 2>&1 && tail -1 $(MASK_CHECK_DIR)/same.rpt | grep -qx "PASS mask changes: 0 metal .*"; then \
+		tail -1 $(MASK_CHECK_DIR)/same.rpt; \
+	else tail -3 $(MASK_CHECK_DIR)/same.log; echo "the mask change report fails release 1.3's GDS against itself"; exit 1; fi
+	@echo "the mask change report rejects an enlarged poly shape and an enlarged diff shape, and passes a GDS against itself"
+
 # equivalence, spare report and spare check of release 1.4
 # The equivalence check compares the final netlist with release 1.4's synthesized netlist and patched
 # RTL. The used spares of the change list stay in the netlist, with their cluster's tie cell while it
