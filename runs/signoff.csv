@@ -29,6 +29,21 @@ ric_eco,setup_slack_ns,0.798344
 ric_eco,synth_cells,25484
 ric_eco,timed_endpoints,30059
 ric_eco,wire_length_um,1.54353e+06
+ric_metal,bench_cycles,12516
+ric_metal,bench_throughput_msps,19.64
+ric_metal,cell_area_um2,360777
+ric_metal,core_area_um2,4.86826e+06
+ric_metal,die_area_um2,4.95628e+06
+ric_metal,excepted_endpoints,5848
+ric_metal,exceptions,12
+ric_metal,hold_slack_ns,0.145865
+ric_metal,max_delays_ns,12.5
+ric_metal,period_ns,12.5
+ric_metal,power_mw,94.6885
+ric_metal,setup_slack_ns,0.697661
+ric_metal,synth_cells,25516
+ric_metal,timed_endpoints,30059
+ric_metal,wire_length_um,1.55302e+06
 ric_power,bench_cycles,12516
 ric_power,bench_throughput_msps,19.64
 ric_power,cell_area_um2,349291
