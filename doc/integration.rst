@@ -46,13 +46,28 @@ Release 1.4
 Release 1.4 makes a write to ID, STATUS, PACKETS or FRAMING complete with pslverr high, where release 1.3 answers it with pslverr low, and changes ID to 0x52494303 (interface, Registers). The write still changes nothing, and every other register and the streams behave as in release 1.3. The change is made in metal and vias alone on release 1.3's final layout, by wiring eight of release 1.3's spare cells in cluster 01 (specification, Release 1.4 metal ECO), so the base masks of release 1.3 serve again. Nothing changes at the pins: outline, pin shapes, pin order and supply straps are release 1.3's, and no cell is added, moved or resized. The chip sees these changes:
 
 - software: the ID value, and pslverr on a write to a read-only register
-- the masks of mcon, met1 to met4 and via to via3, which alone can differ, while li1, met5, via4 and every base layer stay release 1.3's
+- eight masks: mcon, met1 to met4 and via to via3, while li1, met5, via4 and every base layer stay release 1.3's
 - the netlists, which differ only in the 26 pins that the change moves, on the eight used spares and two gates of the register file, and the SPEF, which differs only in the 18 nets that the change touches
-- the Liberty timing models and timing reports, whose figures move by a few picoseconds at most
+- the Liberty timing models and timing reports
 - the spare report, ``ric_spare_report.rpt``, rewritten with the spares in use
 - the mask change report, ``ric_mask_changes.rpt``, a new view
 
-The mask change report compares the GDS of releases 1.3 and 1.4 layer by layer, as each mask is made from the merged shapes of the flattened top cell. It lists every layer that differs with its count of differing shapes, and any layer present in one GDS only, and it fails when a layer below mcon differs. The spare report's title names release 1.4, and it gives a row for each used spare with its cell, the net that its output drives and its input nets. Those eight spares are no longer available to a later change. Cluster 01 keeps its nor2_b, xor2, buf_4, dlygate4sd3_1, both flops and clkbuf_4 tied, and its tie cell stays in use, since the used a21oi has an input on it.
+The mask change report compares the GDS of releases 1.3 and 1.4 layer by layer, as each mask is made from the merged shapes of the flattened top cell. It lists every layer that differs with its count of differing shapes, and any layer present in one GDS only, and it fails when a layer below mcon differs. On the release layouts it gives:
+
+===============  ==============  =================
+Layer            GDS layer       Differing shapes
+===============  ==============  =================
+mcon             67/44           46
+met1             68/20           85
+via              68/44           111
+met2             69/20           105
+via2             69/44           81
+met3             70/20           52
+via3             70/44           24
+met4             71/20           12
+===============  ==============  =================
+
+The other 44 layers of the GDS, li1 (67/20), via4 (71/44) and met5 (72/20) among them, are unchanged. The spare report's title names release 1.4, and it gives a row for each used spare with its cell, the net that its output drives and its input nets. Those eight spares are no longer available to a later change. Cluster 01 keeps its nor2_b, xor2, buf_4, dlygate4sd3_1, both flops and clkbuf_4 tied, and its tie cell stays in use, since the used a21oi has an input on it.
 
 ``make metal-handoff`` writes release 1.4's views into ``build/ric_metal/handoff/`` beside those of releases 1.0 to 1.3, and reads them back with the same checks. It also fails unless the abstract ric.lef equals release 1.3's, which it compares file to file. The figures of release 1.4 are in the run record Release 1.4 metal ECO.
 

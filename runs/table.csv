@@ -34,3 +34,7 @@ power_record_6497428,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_power 
 release_1_2,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power (--release); CI 18.2 min,release_1_2.rst
 spare_record_49a43a2,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_spare (--record); 94.688 mW; 1088 spares; 157 nets rerouted,spare_release_1_3.rst
 release_1_3,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare (--release); CI 20.2 min (two lanes) and 13.7 min (three lanes),release_1_3.rst
+metal_held_wires_first,metal routed,,,,0,289449,4868257,not run: held nets' own vias beside their special copies,metal_release_1_4.rst
+metal_first_list,metal routed,,,,0,0,4868257,not run: eco_net_33181 0.755 ns at ss against 0.75,metal_release_1_4.rst
+metal_dev_81dcc11,signoff,0.698,0.000,0.146,0,0,4868257,partial: PASS but goals (bench left out); 18 nets rerouted,metal_release_1_4.rst
+metal_record_3dd5ea9,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_metal (--record); 94.689 mW; 18 nets rerouted; 8 spares used,metal_release_1_4.rst
