@@ -1150,7 +1150,7 @@ Loads
 
 The spares are size-2 cells, a tapped decode net's driver can be weak, and a metal-only change can neither size nor buffer (design review, R23). A net is therefore tapped only where its driver keeps its limits with the added wire and pin. The edit stage extracts release 1.3's layout at ss_100C_1v60 and records each touched net's load and slew, and the route stage does the same on the routed layout and writes both into ``build/ric_metal/reports/metal_loads.rpt``. It stops when a touched net exceeds sign-off's 0.75 ns data transition or its driver's Liberty capacitance limit.
 
-A first change list tapped the o2bb2ai_1's output eco_net_33181, with a nor2_2 input and 46 um of wire, which reached 0.755 ns, and the route stage stopped on it. That list also loaded _01422_ (nor2_2, 0.459 to 0.702 ns) and eco_net_33161 (nand2_1, 0.348 to 0.697 ns). Release 1.4's list taps only the nets of input buffers (buf_2, clkbuf_4), the or2_2, the inv_1 and the o21ai_1, and moves the o2bb2ai's B2 instead of loading its output.
+A first change list tapped the o2bb2ai_1's output eco_net_33181, with a nor2_2 input and 46 um of wire, which reached 0.755 ns in the loads step. That list also loaded _01422_ (nor2_2, 0.459 to 0.702 ns) and eco_net_33161 (nand2_1, 0.348 to 0.697 ns). Release 1.4's list taps only the nets of input buffers (buf_2, clkbuf_4), the or2_2, the inv_1 and the o21ai_1, and moves the o2bb2ai's B2 instead of loading its output.
 
 .. list-table:: Touched nets at ss_100C_1v60, release 1.3 to release 1.4
    :header-rows: 1
