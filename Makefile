@@ -558,7 +558,7 @@ OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock 
 signoff_run = ( signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(3) > $(2).log 2>&1; \
 	echo $$? > $(2).status ) &
 .PHONY: signoff
-signoff: gds eco-gds power-gds spare-gds spare-report metal-gds metal-spare-report metal-mask-report
+signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report
 	@mkdir -p build/signoff
 	@$(call signoff_run,ric,$(SIGNOFF_OUT),) \
 	$(call signoff_run,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) \
