@@ -535,9 +535,10 @@ check-sources: $(BUILD_DIR)/final.odb
 # sign-off
 # Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it, the power ECO of release 1.2 on
 # that, the spare ECO of release 1.3 on that and the metal ECO of release 1.4 on that, then the
-# sign-off command on the five configurations side by side, each with its own output folder, and the
-# project's own checks on the five layouts. The clock gate rules and the two proofs run on the RTL.
-# Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the
+# sign-off command on the five configurations, three at a time, each with its own output folder, and
+# the project's own checks on the five layouts beside them. The clock gate rules and the two proofs run
+# on the RTL. The band check of release 1.4 waits for both sign-off reports that it compares. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the
 # sign-off command, and the flags named after a configuration (METAL_SIGNOFF_FLAGS for ric_metal) to
 # its run alone.
 SIGNOFF_OUT := build/signoff/ric
@@ -550,32 +551,38 @@ ECO_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
 SPARE_SIGNOFF_FLAGS ?=
 METAL_SIGNOFF_FLAGS ?=
-# Most of a run is spent in the rule deck, which uses one core, so five runs of three jobs keep the
-# machine's cores busy.
-SIGNOFF_JOBS ?= 3
+# A pool of three runs keeps the machine's memory in hand: five at once, beside the hand-off, ran it
+# out in the layout vs schematic and routing checks. Each run takes five jobs.
+SIGNOFF_RUNS ?= 3
+SIGNOFF_JOBS ?= 5
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
-signoff_run = ( signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(3) > $(2).log 2>&1; \
-	echo $$? > $(2).status ) &
+signoff_item = "$(strip $(1) $(2) $(3))"
+signoff_configurations = $(call signoff_item,ric_metal,$(METAL_SIGNOFF_OUT),$(METAL_SIGNOFF_FLAGS)) \
+	$(call signoff_item,ric_spare,$(SPARE_SIGNOFF_OUT),$(SPARE_SIGNOFF_FLAGS)) \
+	$(call signoff_item,ric_power,$(POWER_SIGNOFF_OUT),$(POWER_SIGNOFF_FLAGS)) \
+	$(call signoff_item,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) $(call signoff_item,ric,$(SIGNOFF_OUT))
 .PHONY: signoff
 signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report
 	@mkdir -p build/signoff
-	@$(call signoff_run,ric,$(SIGNOFF_OUT),) \
-	$(call signoff_run,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) \
-	$(call signoff_run,ric_power,$(POWER_SIGNOFF_OUT),$(POWER_SIGNOFF_FLAGS)) \
-	$(call signoff_run,ric_spare,$(SPARE_SIGNOFF_OUT),$(SPARE_SIGNOFF_FLAGS)) \
-	$(call signoff_run,ric_metal,$(METAL_SIGNOFF_OUT),$(METAL_SIGNOFF_FLAGS)) \
-	wait; status=0; \
-	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT); do \
-		cat $$out.log; test "$$(cat $$out.status)" = 0 || { echo "FAIL sign-off of $$out"; status=1; }; \
-	done; \
+	@rm -f $(addsuffix .status,$(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT))
+	@( printf '%s\n' $(signoff_configurations) | xargs -P $(SIGNOFF_RUNS) -L 1 sh -c \
+		'name=$$0 out=$$1; shift; signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) "$$@" > $$out.log 2>&1; \
+		echo $$? > $$out.status' ) & pool=$$!; \
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=$(BUILD_DIR)/final.odb \
 			EQUIV_DATABASE=$(BUILD_DIR)/final.odb || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	for check in $(ECO_OWN_CHECKS) $(POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS) $(POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(filter-out metal-check-band,$(METAL_OWN_CHECKS)); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; exit $$status
+	done; \
+	wait $$pool; \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT); do \
+		cat $$out.log; test "$$(cat $$out.status)" = 0 || { echo "FAIL sign-off of $$out"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory metal-check-band || { echo "FAIL metal-check-band"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -1127,17 +1134,18 @@ $(METAL_BUILD)/synth.v: $(HASH_DIR)/metal_synth | $(METAL_TREE)/applied
 metal-synth: $(METAL_BUILD)/synth.v
 
 # The registers run must pass on release 1.4's RTL and fail on release 1.3's and on two wrong versions
-# of release 1.4's: a read-only error on every offset below 0x8, and ID bit 0 set outside the
-# paddr[11:6] gate. The four benches are built and run side by side.
+# of release 1.4's: a read-only error on every register offset below 8 (addresses below 0x020), and ID
+# bit 0 set outside the paddr[11:6] gate. The four benches are built and run side by side.
 RO_ERROR_FAULTS := low_offsets id_ungated
 RO_ERROR_VERSIONS := 1.4 1.3 $(RO_ERROR_FAULTS)
 .PHONY: test-ro-error-runs
-test-ro-error-runs: $(METAL_TREE)/applied $(ECO_TREE)/applied
+test-ro-error-runs: $(METAL_TREE)/applied
 	@for version in $(RO_ERROR_VERSIONS); do \
 		folder=$(METAL_CHECK_DIR)/ro_error_$$version; rm -rf $$folder; mkdir -p $$folder; \
 		case $$version in \
 			1.4) rtl="$(METAL_RTL)";; \
-			1.3) rtl="$(ECO_RTL)";; \
+			1.3) cp -r rtl $$folder/; patch -s -p1 -d $$folder < eco/int_rate_rtl.patch || exit 1; \
+				rtl="$(addprefix $$folder/,$(RTL_FILES))";; \
 			*) cp -r $(METAL_TREE)/rtl $$folder/; \
 				patch -s -p1 -d $$folder < tests/cases/ro_error_$$version.patch || exit 1; \
 				rtl="$(addprefix $$folder/,$(RTL_FILES))";; \
@@ -1194,7 +1202,8 @@ $(METAL_BUILD)/routed.odb: $(HASH_DIR)/metal_route
 	$(call timed,metal_loads_after,$(call metal_layout,flow/metal_loads.tcl,LOADS_DATABASE=$(METAL_BUILD)/route_trial.odb \
 		LOADS_OUTPUT=$(METAL_BUILD)/reports/loads_after.tsv LOADS_TIMING=$(METAL_BUILD)/reports/metal_timing.tsv))
 	@python3 flow/metal_loads.py $(METAL_BUILD)/reports/loads_before.tsv $(METAL_BUILD)/reports/loads_after.tsv \
-		$(METAL_BUILD)/reports/metal_loads.rpt || { echo "the route stage stops: a touched net is past its limit"; exit 1; }
+		$(METAL_BUILD)/reports/metal_loads.rpt eco/metal_changes.tsv \
+		|| { echo "the route stage stops: a touched net is past its limit or was not measured"; exit 1; }
 	@mv $(METAL_BUILD)/route_trial.def $(METAL_BUILD)/routed.def
 	@mv $(METAL_BUILD)/route_trial.odb $@
 metal-route: $(METAL_BUILD)/routed.odb
@@ -1217,11 +1226,12 @@ test-metal-route-clock: $(METAL_BUILD)/edited.odb
 	@rm -rf $(METAL_CHECK_DIR)/route && mkdir -p $(METAL_CHECK_DIR)/route/reports
 	@cp $(METAL_BUILD)/edited.odb $(METAL_BUILD)/metal_nets.txt $(METAL_CHECK_DIR)/route/
 	@cp $(METAL_BUILD)/reports/loads_before.tsv $(METAL_CHECK_DIR)/route/reports/
-	@if $(MAKE) --no-print-directory METAL_BUILD=$(METAL_CHECK_DIR)/route METAL_ROUTE_EDIT=tests/cases/metal_wire_beside_clock.tcl \
+	@if $(MAKE) --no-print-directory METAL_BUILD=$(METAL_CHECK_DIR)/route LOG_DIR=$(METAL_CHECK_DIR)/route/logs \
+		METAL_ROUTE_EDIT=tests/cases/metal_wire_beside_clock.tcl \
 		-o $(METAL_CHECK_DIR)/route/edited.odb $(METAL_CHECK_DIR)/route/routed.odb > $(METAL_CHECK_DIR)/route.log 2>&1; then \
 		echo "the route stage missed a wire beside a clock wire"; exit 1; \
 	fi; \
-	grep -hE "^planted|^FAIL .*metal_error|stage stops" $(LOG_DIR)/metal_route.log $(METAL_CHECK_DIR)/route.log; \
+	grep -hE "^planted|^FAIL .*metal_error|stage stops" $(METAL_CHECK_DIR)/route/logs/metal_route.log $(METAL_CHECK_DIR)/route.log; \
 	if grep -q "^FAIL .*spacing .* to metal_error" $(METAL_CHECK_DIR)/route.log \
 		&& grep -q "the route stage stops: the clock layer report fails" $(METAL_CHECK_DIR)/route.log \
 		&& test ! -e $(METAL_CHECK_DIR)/route/routed.odb; then \
@@ -1245,12 +1255,14 @@ metal-checks: $(METAL_OWN_CHECKS)
 # Setup and hold slack, clk latency and skew in sign-off's runs of releases 1.3 and 1.4 must agree
 # within 20 ps; the check must reject a report whose setup slack moved by 50 ps.
 metal-check-band:
-	@python3 flow/metal_band.py $(SPARE_SIGNOFF_OUT)/report.json $(METAL_SIGNOFF_OUT)/report.json 0.020
+	@python3 flow/metal_band.py $(SPARE_SIGNOFF_OUT)/report.json $(METAL_SIGNOFF_OUT)/report.json 0.020 \
+		$(SPARE_BUILD)/final.def $(METAL_BUILD)/final.def
 
 test-metal-check-band:
 	@mkdir -p $(METAL_CHECK_DIR)
 	@python3 tests/cases/band_shifted_report.py $(METAL_SIGNOFF_OUT)/report.json $(METAL_CHECK_DIR)/shifted_report.json
 	@if python3 flow/metal_band.py $(SPARE_SIGNOFF_OUT)/report.json $(METAL_CHECK_DIR)/shifted_report.json 0.020 \
+		$(SPARE_BUILD)/final.def $(METAL_BUILD)/final.def \
 		> $(METAL_CHECK_DIR)/band.log; then echo "the band check missed a setup slack 50 ps off"; exit 1; fi; \
 	grep "^FAIL band setup slack" $(METAL_CHECK_DIR)/band.log && echo "the band check rejects a setup slack 50 ps off"
 

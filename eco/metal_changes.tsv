@@ -5,7 +5,7 @@
 # spare	instance	cell	term
 spare	spare_01_nor2_a	sky130_fd_sc_hd__nor2_2	paddr[3:2] at zero
 spare	spare_01_mux2	sky130_fd_sc_hd__mux2_2	paddr[3:2] of a read-only offset, selected by paddr[4]
-spare	spare_01_nand2_a	sky130_fd_sc_hd__nand2_2	not a write to a read-only offset below 0x8
+spare	spare_01_nand2_a	sky130_fd_sc_hd__nand2_2	not a write to a read-only register offset below 8
 spare	spare_01_inv_a	sky130_fd_sc_hd__inv_2	mapped
 spare	spare_01_o21ai	sky130_fd_sc_hd__o21ai_2	error: unmapped, or a write to a read-only register
 spare	spare_01_nand2_b	sky130_fd_sc_hd__nand2_2	not offset 0x0

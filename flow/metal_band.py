@@ -1,4 +1,5 @@
 import json
+import os
 import sys
 
 # The clk figures that the metal ECO may move by at most the band, from sign-off's reports of the
@@ -26,6 +27,12 @@ old_path, new_path, band = sys.argv[1], sys.argv[2], float(sys.argv[3])
 old = figures(old_path)
 new = figures(new_path)
 failures = 0
+
+# Each report must be newer than the final DEF that it judged, or it is of an older layout.
+for report_path, def_path in zip((old_path, new_path), sys.argv[4:6]):
+    if not os.path.exists(def_path) or os.path.getmtime(report_path) < os.path.getmtime(def_path):
+        print("FAIL band: %s is older than %s, or that layout is missing" % (report_path, def_path))
+        failures += 1
 for key, label in FIGURES:
     if key not in old or key not in new:
         print("FAIL band: %s is missing from %s" % (key, old_path if key not in old else new_path))

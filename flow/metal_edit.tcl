@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 set start_places [cell_places]
+set start_cells [llength [$block getInsts]]
 
 # spares named by the list
 foreach row [change_rows spare] {
@@ -65,6 +66,9 @@ foreach name $touched {
 close $channel
 
 check_places $start_places {}
+if {[llength [$block getInsts]] != $start_cells} {
+    error "the edit changed the cell count from $start_cells to [llength [$block getInsts]]"
+}
 puts "moved $moved pins of [llength [change_rows spare]] spares, [llength $touched] nets to route"
 
 write_db $build_dir/edited.odb

@@ -14,6 +14,17 @@ before = read_table(sys.argv[1])
 after = read_table(sys.argv[2])
 report_path = sys.argv[3]
 
+# every net that a pin of the change list leaves or joins must be in the routed table
+touched = set()
+with open(sys.argv[4]) as source:
+    for line in source:
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "pin":
+            touched.update(name for name in fields[3:5] if name != "-")
+missing = sorted(touched - set(after))
+if missing:
+    sys.exit("FAIL loads: %d touched nets have no row: %s" % (len(missing), " ".join(missing)))
+
 lines = ["loads of the touched nets at ss_100C_1v60, extracted: release 1.3 against release 1.4", ""]
 lines.append("%-26s %-22s %-10s %9s %17s %17s %9s %15s %6s" % (
     "net", "driver", "cell", "loads", "wire fF", "load fF", "limit fF", "slew ns", "limit"))

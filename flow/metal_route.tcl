@@ -10,6 +10,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 set start_places [cell_places]
+set start_cells [llength [$block getInsts]]
 
 set touched {}
 set channel [open $build_dir/metal_nets.txt]
@@ -82,6 +83,9 @@ global_route
 # The hook keeps the router from adding any cell: antennas are cured by layer changes alone.
 set route_options {}
 run_hook metal_route_options
+if {![llength $route_options]} {
+    error "no route options from the layout tool: the router could add cells"
+}
 detailed_route -output_drc $reports/metal_route_drc.rpt -or_seed $seed -bottom_routing_layer $metal_bottom_layer \
     -top_routing_layer $metal_top_layer -verbose 0 {*}$route_options
 
@@ -128,6 +132,9 @@ if {$violations} {
     error "$violations nets break the antenna rule after the route, see $reports/metal_antennas.rpt"
 }
 check_places $start_places {}
+if {[llength [$block getInsts]] != $start_cells} {
+    error "the route changed the cell count from $start_cells to [llength [$block getInsts]]"
+}
 puts "routed [dict size $touched] nets, no antenna violations"
 
 # A test case may plant a wire before the checks that follow the stage.
