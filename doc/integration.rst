@@ -47,7 +47,7 @@ Release 1.4 makes a write to ID, STATUS, PACKETS or FRAMING complete with pslver
 
 - software: the ID value, and pslverr on a write to a read-only register
 - eight masks: mcon, met1 to met4 and via to via3, while li1, met5, via4 and every base layer stay release 1.3's
-- the netlists, which differ only in the 26 pins that the change moves, on the eight used spares and two gates of the register file, and the SPEF, which differs only in the 18 nets that the change touches
+- the netlists, which differ only in the 26 pins that the change moves, on the eight used spares and two gates of the register file, and the SPEF, which differs in the 18 nets that the change touches and in the coupling capacitance of their neighbours (334 nets in all in the extraction at the typical corner that the spare report step writes)
 - the Liberty timing models and timing reports
 - the spare report, ``ric_spare_report.rpt``, rewritten with the spares in use
 - the mask change report, ``ric_mask_changes.rpt``, a new view

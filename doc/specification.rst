@@ -1137,7 +1137,7 @@ Each flop's term comes from its nearest cluster, and no branch is long enough to
 
    * - Register
      - Place (um)
-     - Distance to cluster 01 (um)
+     - Manhattan distance to cluster 01's centre (um)
    * - u_regs.pslverr
      - (268.64, 19.04)
      - 8.6
@@ -1258,7 +1258,7 @@ Routing
 
 The edit stage moves the pins and destroys the touched nets' wires. Those wires have no li1 segment, and they reach the pins through mcon vias whose li1 part is the size of the contact and lies on the pin, so the li1 mask keeps release 1.3's shapes. The new wires reach their pins the same way.
 
-The router moves neighbours' wires of ordinary nets. In one session, the route stage therefore makes every other net special with a copy of its wires as special wiring (33,164 nets, 588,455 shapes) and sets the net's own wires aside, so that the router loads the copies as fixed and moves none. Held wires carry no non-default rule, and the router would keep only the minimum spacing from a held clock wire (design review, R24). Every met3 and met4 wire of the 748 upper clock nets, whose rule is clock_double, is therefore covered by an obstruction widened by 0.3 um on each side, the double spacing of 0.6 um less the minimum of 0.3 um (4,827 wires). The 18 touched nets are routed on met1 to met4 without timing, and the router cures antennas by layer changes alone, so it adds no cell. The held wires are then given back, and the copies and obstructions dropped. The router's own report of this route lists only held clock wires against the obstructions, which are gone after it.
+The router moves neighbours' wires of ordinary nets. In one session, the route stage therefore makes every other net special with a copy of its wires as special wiring (33,164 nets, 588,455 shapes) and sets the net's own wires aside, so that the router loads the copies as fixed and moves none. Held wires carry no non-default rule, and the router would keep only the minimum spacing from a held clock wire (design review, R24). Every met3 and met4 wire of the 748 upper clock nets, whose rule is clock_double, is therefore covered by an obstruction widened by 0.3 um on each side, the double spacing of 0.6 um less the minimum of 0.3 um (4,827 wires). The 18 touched nets are routed on met1 to met4 without timing, and the router cures antennas by layer changes alone, so it adds no cell. The held wires are then given back, and the copies and obstructions dropped. The router's own report of this route lists faults between held shapes alone, mostly held clock wires against the obstructions over them, which are gone after it, and none on a touched net.
 
 The stage then runs the router's rule check on the whole layout and the antenna check, and after the session the clock layer report on the routed DEF and the loads at the slow corner. It keeps its result only when all of them pass. In release 1.4 the rule check and the antenna check find no violation, and all 748 upper clock nets lie on met3 and met4 at double width with no spacing fault. A spacing fault is cleared by routing again, since no cell may move. A comparison of the DEFs of releases 1.3 and 1.4 shows components, pins, special nets, vias and blockages identical, and only the 18 touched nets' entries differ. met5 and via4 stay as release 1.3 drew them, and since no cell is added or moved, the fill and the supply connections stay as they are and the routed database is the final one.
 
@@ -1332,7 +1332,7 @@ Stages
      - the mask change report
      - reports/mask_changes.rpt
 
-The edit and route stages compare every start cell's place and master with its start, and stop if one differs. The edit takes about 4 s, the route 11 s, each loads step 9 s and the GDS 66 s. ``make metal-checks`` runs the project's checks of release 1.0 on the final database, the equivalence check of the final netlist against the patched RTL and its synthesized netlist, the spare check with the change list and the mask change report.
+The edit and route stages compare every start cell's place and master with its start and the cell count with the start's, and stop if one differs. The route stage also stops when the layout tool gives no router options that keep it from adding cells. The edit takes about 4 s, the route 11 s, each loads step 9 s and the GDS 66 s. ``make metal-checks`` runs the project's checks of release 1.0 on the final database, the equivalence check of the final netlist against the patched RTL and its synthesized netlist, the spare check with the change list and the mask change report.
 
 Frozen table and goals
 ~~~~~~~~~~~~~~~~~~~~~~

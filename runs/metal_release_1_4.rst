@@ -6,8 +6,10 @@ The metal ECO of release 1.4 wires eight spare cells of cluster 01 into the regi
 STATUS, PACKETS or FRAMING now completes with pslverr high, and ID reads 0x52494303. The sign-off
 figures below come from the run of ``signoff run signoff/ric_metal.toml --record`` at 3dd5ea9 in the
 working tree, on the layout that ``make metal-gds`` built there from the committed scripts: SIGNOFF
-PASS with 30 checks. The commits after 3dd5ea9 add the mask change report, a CI lane and documents,
-and leave the stages and their inputs as they were.
+PASS with 30 checks. An earlier run at 81dcc11 had left the bench out and passed every other check
+(its goals failed only for the missing throughput figure), with 18 nets rerouted. The commits after
+3dd5ea9 add the mask change report, a CI lane, stage checks that stop on a changed cell count or a
+touched net left unmeasured, and documents; the route and its result stayed as they were.
 
 Change list
 -----------
@@ -30,7 +32,7 @@ Spare               Cell      Term
 ==================  ========  ===========================================================
 spare_01_nor2_a     nor2_2    paddr[3:2] at zero
 spare_01_mux2       mux2_2    paddr[3:2] of a read-only offset, selected by paddr[4]
-spare_01_nand2_a    nand2_2   not a write to a read-only offset below 0x8
+spare_01_nand2_a    nand2_2   not a write to a read-only register offset below 8
 spare_01_inv_a      inv_2     mapped
 spare_01_o21ai      o21ai_2   error: unmapped, or a write to a read-only register
 spare_01_nand2_b    nand2_2   not offset 0x0
@@ -98,8 +100,10 @@ The edit stage destroyed the wires of the 18 touched nets: 9 existing nets that 
 the 8 new nets and the tie net. The route stage made the other 33,164 nets special for the route,
 with a copy of their 588,455 wire shapes as special wiring, and covered the 4,827 met3 and met4
 wires of the 748 upper clock nets with obstructions 0.3 um wider on each side. The router's own
-report lists 6,217 violations, every one between a held clock wire and the obstruction over it, and
-none on a touched net. Once the held wires were given back and the copies and obstructions dropped,
+report lists 6,217 violations, all between held shapes: held clock wires against the obstructions
+over them, and four spacing entries between held signal wires (_02960_ on met4 and
+g_lane[2].u_lane.u_packer.word[2] on met3), which release 1.3 had routed clean and the rule check
+below finds clean again once the wires are ordinary. None is on a touched net. Once the held wires were given back and the copies and obstructions dropped,
 the router's rule check of the whole layout found 0 violations, and the antenna check 0. The clock
 layer report passed: 748 of 748 upper clock nets on met3 and met4 at double width, none closer than
 twice the minimum spacing to another net.
@@ -167,7 +171,8 @@ the RTL with both patches gave 29 of 30 and 18 of 20, with the survivors that re
 (14, 90, and 109, which is release 1.0's 108 on the same line of the packer). The project's checks on
 the layout passed: supply feed points, floorplan, scan shift through the 8 chains, X check, clock
 reports at both corners, clock layer report, equivalence with the used spares and their tie cell
-kept, clock gate rules, the spare check with the change list and the mask change report.
+kept, clock gate rules and the spare check with the change list, in the working tree between
+35da4d5 and 3dd5ea9; the mask change report, added at 7917a86, passed there on the same GDS.
 
 Not checked
 -----------
@@ -177,7 +182,10 @@ Not checked
 - The spare report still counts 6,936 untestable stuck-at faults, two per signal pin of every spare,
   the eight used spares' pins included.
 - The equivalence test of R25 plants the xor2 with an input on HI, since the a21oi that the change
-  list would have used for it is in use.
+  list would have used for it is in use. With that input moved to LO the layout job ends undecided
+  (unmatched registers), with the xor2 among the suspects, rather than with a counterexample.
+- The edit and route stages compare cell places, masters and the cell count with the start, not
+  every cell's name; sign-off's frozen and goals checks cover that.
 - The timing of the changed paths rests on the flow's extraction and sign-off's timing at three
   corners. No gate-level simulation with delays was run.
 - As in earlier releases: the SRAMs' timing, power and drop rest on a typical-only view and are
