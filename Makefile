@@ -1246,7 +1246,10 @@ test-metal-route-clock: $(METAL_BUILD)/edited.odb
 metal_make = $(MAKE) --no-print-directory BUILD_DIR=$(METAL_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) ECO_START=$(ECO_START) \
 	-o $(METAL_BUILD)/final.odb -o $(METAL_BUILD)/final.def -o $(METAL_BUILD)/final.gds -o $(METAL_BUILD)/synth.v \
 	-o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(SPARE_BUILD)/final.odb -o $(SPARE_BUILD)/final.def \
-	-o $(SPARE_BUILD)/final.gds $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
+	-o $(SPARE_BUILD)/final.gds -o $(SPARE_BUILD)/spare_plan.tsv -o $(SPARE_BUILD)/reports/spare_report.rpt \
+	-o $(POWER_BUILD)/final.odb -o $(POWER_BUILD)/final.def -o $(POWER_BUILD)/final.gds \
+	-o $(METAL_BUILD)/reports/spare_report.rpt -o $(METAL_BUILD)/reports/mask_changes.rpt \
+	$(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 METAL_OWN_CHECKS := metal-check-sources metal-check-floorplan metal-check-scan metal-check-xprop metal-report-clock \
 	metal-report-clock-layers metal-check-equivalence metal-check-gates metal-spare-check metal-mask-report metal-check-band
 .PHONY: metal-checks $(METAL_OWN_CHECKS) test-metal-check-band

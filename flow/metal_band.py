@@ -1,5 +1,5 @@
+import hashlib
 import json
-import os
 import sys
 
 # The clk figures that the metal ECO may move by at most the band, from sign-off's reports of the
@@ -28,11 +28,20 @@ old = figures(old_path)
 new = figures(new_path)
 failures = 0
 
-# Each report must be newer than the final DEF that it judged, or it is of an older layout.
+# Each report must have judged the final DEF that stands now: sign-off records the digest of every
+# input it read.
 for report_path, def_path in zip((old_path, new_path), sys.argv[4:6]):
-    if not os.path.exists(def_path) or os.path.getmtime(report_path) < os.path.getmtime(def_path):
-        print("FAIL band: %s is older than %s, or that layout is missing" % (report_path, def_path))
+    with open(report_path) as source:
+        judged = json.load(source).get("inputs", {}).get(def_path)
+    try:
+        with open(def_path, "rb") as source:
+            digest = hashlib.sha256(source.read()).hexdigest()
+    except OSError:
+        digest = None
+    if judged is None or judged != digest:
+        print("FAIL band: %s did not judge the %s that stands now" % (report_path, def_path))
         failures += 1
+
 for key, label in FIGURES:
     if key not in old or key not in new:
         print("FAIL band: %s is missing from %s" % (key, old_path if key not in old else new_path))
