@@ -8,8 +8,35 @@ ECO), with the views of the five releases for chip integration. Releases 1.0 (bc
 (d0f95ea), 1.2 (ffaf264) and 1.3 (1386478) still build from it with ``make gds``, ``make eco-gds``,
 ``make power-gds`` and ``make spare-gds``.
 
-Run
----
+Second release run
+------------------
+
+In a fresh clone of 5378e51, whose scripts, configurations and sources are 41cff76's (it adds only
+records, the README and the picture), with an empty build folder, the run was ``make signoff
+SIGNOFF_FLAGS=--release``, then ``make handoff`` and the 13 bad-input test targets, on 2026-12-22
+from 14:13 to 15:24 UTC on an otherwise idle machine. The five layouts were built by 14:20; the
+sign-off runs of ric_metal, ric_power and ric_spare ended at 14:42, those of ric and ric_eco at 15:00,
+and ``make signoff`` ended with status 0 at 15:00 (47.5 minutes)::
+
+   SIGNOFF PASS ric: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ric_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ric_power: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ric_spare: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ric_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project check on the five layouts passed within that one run, with no FAIL line, among them
+the mask change report (8 metal and via layers differ, no base layer) and the band check (setup
++0.0, hold -0.1, clk latency +0.0 and skew +0.1 ps against release 1.3). Release 1.4's final DEF has
+the digest c1633557... of the record run and of the first release run. ``make handoff`` (15:00 to
+15:15) read every view back with 166 PASS lines and no FAIL; release 1.4's abstract equals release
+1.3's byte for byte, and the views of every release equal the digests in its release record but for
+the GDS and the clock layer report (16 of 18 files for releases 1.0 to 1.2, 17 of 19 for 1.3, 18 of
+20 for 1.4). The 13 bad-input test targets then passed (15:15 to 15:24). This run closes the gap of
+the first run below: the checks, the hand-off and the tests ran in one clone at one commit with
+nothing repaired. Its lines are in ``runs/excerpts/release_1_4_second.txt``.
+
+First release run
+-----------------
 
 In a fresh clone of f3bb0e2, with an empty build folder and the locked limits beside it, the release
 run was ``make signoff SIGNOFF_FLAGS=--release`` on 2026-12-22 from 05:36 to 07:14 UTC (97.5
@@ -148,7 +175,11 @@ What the run did not check
 - The double spacing of the clock nets is measured only by the project's clock layer report.
 - Sign-off's mutants check keeps the three survivors of release 1.0 (14, 90 and 109, release 1.0's
   108), which the project's own checks answer (run record Answers to the mutant survivors).
-- The checks of release 1.4's layout, its hand-off and the bad-input tests ran after the repair
-  above, in the same clone but at 41cff76, not within the one run of ``make signoff``.
+- In the first release run, the checks of release 1.4's layout, its hand-off and the bad-input tests
+  ran after the repair above, at 41cff76; the second release run, at 5378e51, ran them without repair.
+- ``make -n signoff`` is no dry run: its recipe calls make again, and make runs such lines under -n.
+  Twice during development it started real sign-off runs in the development build. Use
+  ``make -n`` only on single targets.
+- The hand-off's sub-makes run release 1.3's spare plan and report again; their content is unchanged.
 - The bad-input tests that need a routed layout ran in this clone after the release run and are not
   in CI.

@@ -39,3 +39,4 @@ metal_first_list,metal routed,,,,0,0,4868257,not run: eco_net_33181 0.755 ns at 
 metal_dev_81dcc11,signoff,0.698,0.000,0.146,0,0,4868257,partial: PASS but goals (bench left out); 18 nets rerouted,metal_release_1_4.rst
 metal_record_3dd5ea9,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_metal (--record); 94.689 mW; 18 nets rerouted; 8 spares used,metal_release_1_4.rst
 release_1_4,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at f3bb0e2; metal layout restored and its checks rerun at 41cff76; CI 13.0 min,release_1_4.rst
+release_1_4_second,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at 5378e51 in one run; checks handoff and 13 bad-input tests passed,release_1_4.rst

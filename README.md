@@ -16,7 +16,7 @@ The final layout of release 1.4 (`make metal-picture-routed`): release 1.3's lay
 
 **Release 1.3** is commit `1386478`. It adds 68 clusters of spare cells to the base layers of release 1.2's layout, so that a later fault can be fixed in metal and vias alone: each cluster holds two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an xor2_2, a buf_4, a dlygate4sd3_1, two sdfrtp_1, a clkbuf_4 to clock them and a conb_1 whose LO ties every spare input, clock and reset included (specification, Release 1.3 spare ECO). 64 clusters sit at the free room nearest the logic centroids of 64 equal regions of release 1.2's placed logic, and four more were added so that every register lies within 200 um of a cluster with a usable leaf input of its own clock. Function, registers, ports, pins and the abstract are release 1.2's, and ID stays 0x52494302. It is an ECO on release 1.2's final database: the scripts of releases 1.0 to 1.2 stay as they are, and the spare ECO's stages write `build/ric_spare/`. Its sign-off configuration, `signoff/ric_spare.toml`, has the same limits, a frozen table that keeps logic, pins, pin order, outline, placement and the clock tree with the spares (spare_*) as exceptions, and its own goals. The integration notes (section Release 1.3) say what changes for the chip and how the spare report, a new hand-off view, serves a later metal-only change. In a fresh clone of `1386478` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the four layouts and gave `SIGNOFF PASS` on the four configurations with nothing open, every project check passed on the four layouts, and `make handoff` wrote the views of the four releases and read each one back; the views of releases 1.0 to 1.2 equal their recorded digests but for the GDS and the clock layer report, and release 1.3's abstract is release 1.2's byte for byte. `.ci/run` passed in fresh clones of `1386478` and of `5aeef4b`, which splits CI into three lanes. The commits after `1386478` split CI into three lanes (`5aeef4b`), hand CHECK_STAGE to the layout tool in the floorplan checks of releases 1.1 and 1.2 (`d3f2455`, which leaves their results unchanged), and change documents. The release run is in the run record Release 1.3 (`runs/release_1_3.rst`), and the spare ECO itself in the run record Release 1.3 spare ECO (`runs/spare_release_1_3.rst`).
 
-**Release 1.4** is commit `41cff76`. A write to ID, STATUS, PACKETS or FRAMING now writes nothing and completes with pslverr high instead of low, and ID reads 0x52494303 (interface, Registers); every other register and both streams behave as in release 1.3. It is the block's first metal-only change: eight spare cells of release 1.3's cluster 01 are wired into the register file in metal and vias alone, so release 1.3's base masks serve again (specification, Release 1.4 metal ECO). Its RTL, model and testbench changes are the patches `eco/ro_error_*.patch`, which apply after release 1.1's in a tree of their own, and the change list `eco/metal_changes.tsv` names every spare used and every pin whose net changes. Its sign-off configuration, `signoff/ric_metal.toml`, has the same limits, a frozen table that keeps pins, pin order, outline, placement, base layers, the clock tree and met5 and via4 with no exception, and goals of no cell added, removed, resized or moved, at most 18 nets rerouted and at most 95.0 mW. The integration notes (section Release 1.4) list the eight masks that change, from the mask change report, a new hand-off view beside the rewritten spare report; the abstract is release 1.3's byte for byte. In a fresh clone of `f3bb0e2` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the five layouts and gave `SIGNOFF PASS` on the five configurations with nothing open in 97.5 minutes, and every project check on releases 1.0 to 1.3 passed. The hand-off then overwrote release 1.4's final database through a fault of the Makefile, after sign-off had judged it; `41cff76` mends the fault, and in the same clone the layout was restored from its route stage, with the digest that sign-off had recorded, and release 1.4's checks, the hand-off and the bad-input tests ran again (every check of release 1.4's layout passed, the hand-off read every view back with the abstract equal to release 1.3's, and the views of releases 1.0 to 1.3 equal their recorded digests but for the GDS and the clock layer report). `.ci/run` passed in fresh clones of `d829bf9` and `41cff76`, in 13.0 minutes each. The release run and its repair are in the run record Release 1.4 (`runs/release_1_4.rst`), and the metal ECO itself in the run record Release 1.4 metal ECO (`runs/metal_release_1_4.rst`).
+**Release 1.4** is commit `41cff76`. A write to ID, STATUS, PACKETS or FRAMING now writes nothing and completes with pslverr high instead of low, and ID reads 0x52494303 (interface, Registers); every other register and both streams behave as in release 1.3. It is the block's first metal-only change: eight spare cells of release 1.3's cluster 01 are wired into the register file in metal and vias alone, so release 1.3's base masks serve again (specification, Release 1.4 metal ECO). Its RTL, model and testbench changes are the patches `eco/ro_error_*.patch`, which apply after release 1.1's in a tree of their own, and the change list `eco/metal_changes.tsv` names every spare used and every pin whose net changes. Its sign-off configuration, `signoff/ric_metal.toml`, has the same limits, a frozen table that keeps pins, pin order, outline, placement, base layers, the clock tree and met5 and via4 with no exception, and goals of no cell added, removed, resized or moved, at most 18 nets rerouted and at most 95.0 mW. The integration notes (section Release 1.4) list the eight masks that change, from the mask change report, a new hand-off view beside the rewritten spare report; the abstract is release 1.3's byte for byte. In a fresh clone of `f3bb0e2` with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the five layouts and gave `SIGNOFF PASS` on the five configurations with nothing open in 97.5 minutes, and every project check on releases 1.0 to 1.3 passed. The hand-off then overwrote release 1.4's final database through a fault of the Makefile, after sign-off had judged it; `41cff76` mends the fault, and in the same clone the layout was restored from its route stage, with the digest that sign-off had recorded, and release 1.4's checks, the hand-off and the bad-input tests ran again (every check of release 1.4's layout passed, the hand-off read every view back with the abstract equal to release 1.3's, and the views of releases 1.0 to 1.3 equal their recorded digests but for the GDS and the clock layer report). A second release run, from a fresh clone of `5378e51` (41cff76's scripts and sources with the records added), passed whole without repair: `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` on the five configurations and every project check passed in 47.5 minutes, `make handoff` read every view back with the same digests but for the GDS and the clock layer report, and the 13 bad-input test targets passed. `.ci/run` passed in fresh clones of `d829bf9` and `41cff76`, in 13.0 minutes each. Both release runs and the repair are in the run record Release 1.4 (`runs/release_1_4.rst`), and the metal ECO itself in the run record Release 1.4 metal ECO (`runs/metal_release_1_4.rst`).
 
 ## Targets and results
 
