@@ -1434,3 +1434,51 @@ metal-handoff: $(METAL_BUILD)/final.gds $(METAL_BUILD)/reports/spare_report.rpt 
 # The routed picture of the README shows the latest release, the metal ECO's layout.
 metal-picture-routed: $(METAL_BUILD)/final.odb
 	@$(metal_make) picture-routed
+
+# release 1.5
+# The bus error interrupt connects two spare flops, a spare clock buffer and spare gates of release
+# 1.3 in metal and vias alone on release 1.4's layout. Its RTL, reference model and testbench are
+# release 1.1's tree with the patches of releases 1.4 and 1.5 applied in that order, in a copy of
+# their own, and the patched RTL is synthesized as release 1.0 was, for sign-off's comparison.
+ERROR_TREE := build/eco_error
+ERROR_PATCHES := $(sort $(wildcard eco/bus_error_*.patch))
+ERROR_BUILD := build/ric_error
+ERROR_RTL := $(addprefix $(ERROR_TREE)/,$(RTL_FILES))
+ERROR_CHECK_DIR := build/checks/error
+.PHONY: error-tree error-synth
+$(eval $(call content_hash,error_tree,$(ECO_PATCHES) $(METAL_PATCHES) $(ERROR_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*))))
+$(ERROR_TREE)/applied: $(HASH_DIR)/error_tree
+	@rm -rf $(ERROR_TREE)
+	@mkdir -p $(ERROR_TREE)/tests
+	@cp -r rtl tb model $(ERROR_TREE)/
+	@cp -r tests/cases $(ERROR_TREE)/tests/
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(ERROR_PATCHES); do patch -s -p1 -d $(ERROR_TREE) < $$patch || exit 1; done
+	@touch $@
+error-tree: $(ERROR_TREE)/applied
+
+$(ERROR_BUILD)/synth.v: private BUILD_DIR := $(ERROR_BUILD)
+$(ERROR_BUILD)/synth.v: private RTL_FILES := $(ERROR_RTL)
+$(eval $(call content_hash,error_synth,$(SYNTH_INPUTS) $(ECO_PATCHES) eco/ro_error_rtl.patch eco/bus_error_rtl.patch $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)))
+$(ERROR_BUILD)/synth.v: $(HASH_DIR)/error_synth | $(ERROR_TREE)/applied
+	@mkdir -p $(ERROR_BUILD)
+	$(call timed,error_synth,$(synth_command))
+error-synth: $(ERROR_BUILD)/synth.v
+
+# spare count of release 1.5
+# The loads of the nets that the change's terms read, on release 1.4's final layout at the slow
+# corner, and the least spare cells of each term. The count runs before any edit.
+ERROR_REACH_NETS := net7079 _15224_ _15221_ _15220_ net6991 _20102_ eco_net_33164 eco_net_33155 eco_net_33153 \
+	eco_net_33170 eco_net_33168
+.PHONY: error-count
+$(ERROR_BUILD)/reports/error_count.rpt: private BUILD_DIR := $(ERROR_BUILD)
+$(eval $(call content_hash,error_count,flow/error_reach.tcl flow/error_count.py $(METAL_COMMON) $(METAL_BUILD)/final.odb \
+	$(METAL_BUILD)/reports/spare_report.rpt))
+$(ERROR_BUILD)/reports/error_count.rpt: $(HASH_DIR)/error_count
+	@mkdir -p $(@D)
+	$(call timed,error_reach,REACH_DATABASE=$(METAL_BUILD)/final.odb REACH_OUTPUT=$(ERROR_BUILD)/reports/error_loads.tsv \
+		REACH_NETS="$(ERROR_REACH_NETS)" $(call layout_command,flow/error_reach.tcl))
+	$(call timed,error_count,python3 flow/error_count.py $(ERROR_BUILD)/reports/error_loads.tsv \
+		$(METAL_BUILD)/reports/spare_report.rpt $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		$@ --jobs 8)
+error-count: $(ERROR_BUILD)/reports/error_count.rpt
+	@grep -E "^(beyond|least)" $<

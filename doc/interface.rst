@@ -156,8 +156,8 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
    * - 0x000
      - ID
      - RO
-     - 0x52494303
-     - identification: 0x52494301 in release 1.0, 0x52494302 in releases 1.1 to 1.3, 0x52494303 in release 1.4
+     - 0x52494304
+     - identification: 0x52494301 in release 1.0, 0x52494302 in releases 1.1 to 1.3, 0x52494303 in release 1.4, 0x52494304 in release 1.5
    * - 0x004
      - CTRL
      - RW
@@ -192,21 +192,57 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
      - INT_STATUS
      - RW1C
      - 0
-     - bit 0 PACKET: a status transfer took PACKETS across a multiple of 2^SHIFT (see Packet interrupt rate); bit 1 FRAMING: FRAMING changed
+     - bit 0 PACKET: a status transfer took PACKETS across a multiple of 2^SHIFT (see Packet interrupt rate); bit 1 FRAMING: FRAMING changed; bit 2 ERROR: an APB transfer completed with pslverr high (from release 1.5, see Bus errors)
    * - 0x024
      - INT_ENABLE
      - RW
      - 0
-     - bits 1:0 enable the causes of INT_STATUS
+     - bits 2:0 enable the causes of INT_STATUS (bit 2 from release 1.5)
    * - 0x028
      - INT_RATE
      - RW
      - 0
      - bits 3:0 SHIFT: INT_STATUS.PACKET is set once every 2^SHIFT packets (from release 1.1)
 
-Release 1.1 differs from release 1.0 only in the ID value and the INT_RATE register. In release 1.0 the offset 0x028 is not listed, so an access to it completes with pslverr high, and INT_STATUS.PACKET behaves as in release 1.1 with SHIFT at 0. Releases 1.2 and 1.3 have the registers of release 1.1. Release 1.4 differs from release 1.3 only in the ID value and in the response to a write to ID, STATUS, PACKETS or FRAMING, which completes with pslverr low in releases 1.0 to 1.3. Reads of these registers are unchanged.
+Release 1.1 differs from release 1.0 only in the ID value and the INT_RATE register. In release 1.0 the offset 0x028 is not listed, so an access to it completes with pslverr high, and INT_STATUS.PACKET behaves as in release 1.1 with SHIFT at 0. Releases 1.2 and 1.3 have the registers of release 1.1. Release 1.4 differs from release 1.3 only in the ID value and in the response to a write to ID, STATUS, PACKETS or FRAMING, which completes with pslverr low in releases 1.0 to 1.3. Reads of these registers are unchanged. Release 1.5 differs from release 1.4 only in the ID value and in bit 2 of INT_STATUS and INT_ENABLE, which read 0 and ignore writes in releases 1.0 to 1.4.
 
 irq is high while any bit of INT_STATUS is set together with its INT_ENABLE bit. It comes from a register. PACKETS and FRAMING are copies of the core's counters, brought over by status transfers. They wrap and are cleared only by rst_n (a transfer after presetn brings the core's current values). Reading them in the cycle of an update returns either the old or the new value.
+
+Bus errors
+----------
+
+INT_STATUS.ERROR records that the block answered an APB transfer with pslverr high: an access to an address that is not listed, or a write to a read-only register. Many bus bridges drop a slave error, and the bit lets the firmware learn of it through irq. A transfer that completes with pslverr high sets ERROR at the pclk edge that ends its access phase, so ERROR reads 1 from the next cycle, and a read of INT_STATUS in the next transfer returns it. irq follows one cycle later when INT_ENABLE bit 2 is set. A write to INT_STATUS with pstrb bit 0 and pwdata bit 2 high clears ERROR at the edge that ends its access phase, and a write with pstrb bit 0 low leaves it as it is. The response of every transfer is that of release 1.4.
+
+pslverr comes from a register that holds its value from the access phase of a transfer to the setup phase of the next, and ERROR is set at every edge at which pslverr is high. The idle cycles after a failing transfer therefore set ERROR again, which cannot be seen, because a clear takes a write to INT_STATUS, and that write completes without error and takes pslverr low in its setup phase, ahead of the edge at which it clears. A set and a clear of ERROR can never fall on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - APB
+     - pslverr
+     - INT_STATUS.ERROR
+     - irq (INT_ENABLE bit 2 set)
+   * - n
+     - setup phase of a write to ID
+     - 0
+     - 0
+     - 0
+   * - n+1
+     - access phase, completes
+     - 1
+     - 0
+     - 0
+   * - n+2
+     - idle or the next setup phase
+     - 1
+     - 1
+     - 0
+   * - n+3
+     - any
+     - as the next transfer answers
+     - 1
+     - 1
 
 Packet interrupt rate
 ---------------------
@@ -260,6 +296,22 @@ Requests that meet
      - the access completes once pready is high, at the earliest two pclk cycles after release, with pslverr high, and writes nothing
    * - Write to a read-only register in the cycle in which a status transfer updates PACKETS or FRAMING
      - the write completes with pslverr high and writes nothing. The transfer's update is not lost. PACKETS and FRAMING take the values that it brings, and it sets INT_STATUS bits as it would without the write
+   * - Write of one to INT_STATUS.ERROR as the transfer right after a failing one
+     - ERROR is set at the end of the failing transfer and again at the end of the write's setup phase, and the write clears it at the end of its access phase. ERROR reads 0 afterwards
+   * - Failing transfer right after a write of one to INT_STATUS.ERROR
+     - the write clears ERROR at the end of its access phase, and the failing transfer sets it again at the end of its own access phase, two cycles later
+   * - Write of one to INT_STATUS.ERROR that itself fails (paddr bits 11:6 not zero)
+     - the address is not listed, so nothing is written, the write completes with pslverr high and sets ERROR
+   * - Failing transfer while ERROR is already set
+     - ERROR stays 1. Its count of failures is not kept
+   * - Write to INT_ENABLE bit 2 while ERROR is set
+     - irq follows the new enable one cycle after the write completes, since irq comes from a register
+   * - Write to INT_STATUS with pwdata bit 2 high and pstrb bit 0 low
+     - ERROR, PACKET and FRAMING are left as they are
+   * - presetn in mid-traffic while ERROR is set
+     - ERROR, INT_ENABLE, pslverr and irq return to 0 at once. A transfer cut by presetn does not set ERROR, and its response is lost
+   * - Failing access in the first pclk cycle after presetn is released
+     - the access completes once pready is high, at the earliest two pclk cycles after release, with pslverr high, and sets ERROR at the end of that access phase
    * - Write with pstrb at 0
      - to a read-only register or an address not listed, pslverr is high as with any other pstrb. To a RW register or COMMAND, pslverr is low and no field is written, but a write to CTRL or INTERVAL still launches a configuration transfer
 
