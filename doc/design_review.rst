@@ -232,3 +232,35 @@ The plan of release 1.4 (the read-only write error as a metal-only ECO on releas
      - low
      - A cluster's conb_1 is kept while its HI or LO reaches a used spare, and tie nets may reach the used spares of their own cluster (specification, Release 1.3 spare ECO).
      - equivalence of release 1.4's netlist with the patched RTL (``make metal-check-equivalence``), and ``make test-equivalence-used-spare``: a used spare with an input on HI passes and keeps the tie cell, and fails when that input is moved to LO
+
+The plan of release 1.5 (the bus error interrupt as a metal-only ECO on release 1.4's layout, with spare flops and a spare clock buffer) was read against the records, change list and scripts of releases 1.3 and 1.4, the register file's RTL, the equivalence flow, the spare check, sign-off's description of its frozen and equivalence checks, and the cells' Liberty views. The reading added R26 to R29, and the plan was changed for each. The count of spares that opens release 1.5 found that the spares in reach cannot build the change (specification, Release 1.5 metal ECO), so the layout was not edited and none of the four fixes has been exercised yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The project's equivalence flow pairs registers by name, and the tool has no setting that pairs different names. A used spare flop keeps its spare name in the layout, since the frozen check keys every cell by name, so the proof would end undecided on unmatched registers.
+     - medium
+     - The change list pairs each used spare flop with its RTL register, and the equivalence flow renames the flop in its own copy of the layout netlist before the proof.
+     - not yet run: equivalence of release 1.5's netlist with the patched RTL, and a test in which a pairing names the wrong register and the proof fails. Release 1.5 stopped at the count, before any edit
+   * - R27
+     - Freeing release 1.4's ID gates by moving their inputs to the tie net would leave their outputs on metal_read_bit_0 and metal_read_bit_0_n. The equivalence flow and the spare check count a spare with a connected output as used, and the edit stage cannot take a pin off a net.
+     - medium
+     - A freed spare returns to its release 1.3 state, every input on its tie net and every output unconnected. The change list can take a pin off its net with no new one, the edit stage deletes a net left with no pin, and such nets count as touched.
+     - not yet run: the spare check and equivalence on release 1.5's layout, and a test in which a freed spare's output stays on its net and the spare check fails. The count already takes spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b as freed
+   * - R28
+     - The pclk source of cluster 01 is the pclk root, clknet_0_pclk. Release 1.4's edit removes every wire of a touched net, and its route stage gives nets that reach no clock pin met1 to met4, which this net would match, so the clock layer report would fail on the root and routing again would repeat the fault.
+     - low
+     - The route stage routes clock nets on the flow's clock layers, met3 and met4 with the clock rule, and the clock arrival of every pclk register is compared with release 1.4's.
+     - not yet run: the clock layer report on release 1.5's layout and the pclk arrival table in the ECO's record
+   * - R29
+     - Release 1.4's band check reads sign-off's block-wide worst setup and hold. A new scan link from the second spare flop into the next chain element comes to about +0.10 ns of hold at the fast corner against release 1.4's +0.146 ns, so the check would fail although the clk domain is unchanged.
+     - low
+     - Hold on the new links and the new flops' paths stays at or above release 1.4's worst less 20 ps, with the spare dlygate4sd3_1 or buf_4 where needed.
+     - not yet run: the band check on release 1.5's sign-off report and the shift mode hold of the new links. The count holds cluster 01's dlygate4sd3_1 back for this link

@@ -71,6 +71,11 @@ The other 44 layers of the GDS, li1 (67/20), via4 (71/44) and met5 (72/20) among
 
 ``make metal-handoff`` writes release 1.4's views into ``build/ric_metal/handoff/`` beside those of releases 1.0 to 1.3, and reads them back with the same checks. It also fails unless the abstract ric.lef equals release 1.3's, which it compares file to file. The figures of release 1.4 are in the run record Release 1.4 metal ECO.
 
+Release 1.5
+-----------
+
+Release 1.5 is planned to add INT_STATUS bit 2 ERROR and INT_ENABLE bit 2, and to change ID to 0x52494304 (interface, Registers and Bus errors), in metal and vias alone on release 1.4's final layout, with two spare flops and a spare clock buffer of cluster 01. It has not been built. The count of spares before the edit shows that the spares within reach of the register file cannot build it under release 1.4's rules (specification, Release 1.5 metal ECO), and the choice between a relaxed rule, a change that adds cells and a smaller register change is open. No view of release 1.5 exists, and release 1.4 remains the latest release. The RTL, reference model and testbench patches of release 1.5 are in the repository, and the bench checks them against the interface.
+
 Views
 -----
 

@@ -1357,4 +1357,151 @@ The metal ECO's sign-off configuration, ``signoff/ric_metal.toml``, includes the
 
 The results, with the run that made them, are in the run record Release 1.4 metal ECO.
 
+Release 1.5 metal ECO
+---------------------
+
+Release 1.5 adds the interrupt cause ERROR, bit 2 of INT_STATUS, with its enable in bit 2 of INT_ENABLE, and changes ID to 0x52494304 (interface, Registers and Bus errors). It is planned as a metal-only change on release 1.4's final database that uses spare flops and a spare clock buffer for the first time: the two sdfrtp_1 and the clkbuf_4 of cluster 01, the cluster nearest INT_STATUS and INT_ENABLE, clocked from the pclk root that the spare report lists for it. The RTL, reference model and testbench of release 1.5 are the patches ``eco/bus_error_*.patch``, which ``make error-tree`` applies after the patches of releases 1.1 and 1.4 to a copy under ``build/eco_error``, and ``make error-synth`` synthesizes the patched RTL into ``build/ric_error`` for sign-off's comparison. Releases 1.0 to 1.4 still build as before.
+
+Before any edit, the gates that the change needs were counted against the spares in reach. The count shows that those spares cannot build the change within the rules of release 1.4, so the layout has not been edited: there is no change list, no ECO stage and no sign-off configuration of the layout for release 1.5. The gap below is open for a decision.
+
+Change
+~~~~~~
+
+The patch changes ric_regs alone. INT_STATUS, INT_ENABLE and the interrupt set and clear terms grow to three bits. ERROR's set term is pslverr itself, which is high from the access phase of a failing transfer to the setup phase of the next, and it is the cheapest set term that meets the interface, since it is one net of the layout. Four register inputs change, and two read terms change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register input
+     - Release 1.5 term
+     - Release 1.4 nets that carry its inputs
+   * - D of the ERROR flop
+     - pslverr | ERROR & !(write of INT_STATUS with pstrb bit 0 & pwdata bit 2)
+     - net7079 (pslverr), _15224_ (not a write of INT_STATUS with pstrb bit 0, nand3_1), net6991 (pwdata bit 2, buf_1)
+   * - D of the INT_ENABLE bit 2 flop
+     - pwdata bit 2 on a write of INT_ENABLE with pstrb bit 0, else the bit itself
+     - _15221_ and _15220_ (the write and its inverse, inv_1 and nand3_1), net6991
+   * - D of u_regs.irq
+     - release 1.4's term | ERROR & INT_ENABLE bit 2
+     - _20102_ (a22o_1)
+   * - D of u_regs.prdata[2]
+     - the read value gains offset 0 (ID bit 2), offset 8 & ERROR and offset 9 & INT_ENABLE bit 2
+     - eco_net_33170 (the inverse of release 1.4's read value at A1 of the o21ai_0 eco__34211_, a21oi_1), eco_net_33164 (offset 0, and2_1), eco_net_33155 (offset 8, and2_1), eco_net_33153 (not offset 9, nand2b_1)
+   * - read value bit 1
+     - ID bit 1 goes to 0
+     - B1 of the a2111oi_0 eco__34205_, on eco_net_33164 (offset 0)
+   * - read value bit 0
+     - ID bit 0 goes back to 0
+     - B2 of the o2bb2ai_1 eco__34199_, on release 1.4's metal_read_bit_0_n
+
+Two of the changes need no cell. Moving B1 of eco__34205_ to eco_net_33166, the net on its D1 input, takes the ID term out of bit 1 and leaves eco_net_33164 free for bit 2. Moving B2 of eco__34199_ back to net9073 restores release 1.3's bit 0, and frees release 1.4's spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b, which would return to their release 1.3 state. The other four terms need spares.
+
+Spares in reach
+~~~~~~~~~~~~~~~
+
+Cluster 01, centred at (269.10, 27.20) um, holds the two flops and lies within 8 um of every net of the first two terms. Release 1.4's error term keeps five of its thirteen logic cells (spare_01_nor2_a, spare_01_mux2, spare_01_nand2_a, spare_01_inv_a and spare_01_o21ai), and its dlygate4sd3_1 is held for the hold of the new scan link (design review, R29). Once release 1.4's ID gates are freed, five logic cells are left: one each of inv_2, nand2_2, nor2_2, a21oi_2 and xor2_2, with the buf_4. The next cluster, 02, is centred at (356.50, 119.68) um, 179.9 um from cluster 01, and cluster 65, the third nearest, lies about 670 um away. The flops that the last two terms feed, u_regs.irq at (376.97, 17.68) and u_regs.prdata[2] at (380.65, 31.28), lie 117 and 116 um from cluster 01 and 123 and 113 um from cluster 02.
+
+Count
+~~~~~
+
+Each term was synthesized exactly from the spare cell types, with the nets above and the tie cell's outputs as inputs: a solver looks for a circuit of k cells, for k from 1 up, and each circuit that it finds is evaluated again over every input combination. The count takes the kinds of a whole cluster (two inv_2, two nand2_2, two nor2_2, a21oi_2, o21ai_2, mux2_2 and xor2_2) and the five cells left in cluster 01.
+
+.. list-table:: Least spare cells of each term
+   :header-rows: 1
+
+   * - Term
+     - Kinds of a whole cluster
+     - Cluster 01's five free cells
+   * - ERROR's D
+     - 3
+     - 4
+   * - INT_ENABLE bit 2's D
+     - 1 (the mux2_2)
+     - 3
+   * - ERROR's D and INT_ENABLE bit 2's D together
+     - 4
+     - none with five cells
+   * - irq's D
+     - 2
+     - 2
+   * - read value bit 2, at A1 of eco__34211_ or at B1 of eco__34208_
+     - 4
+     - none with five cells
+
+Counted term by term, the change needs ten cells, four of them at the two new flops. The two flops' terms, counted together, cannot be built from the five cells left in cluster 01. Release 1.4's rules ask that a term be built near the flop that it feeds, that a long branch be driven from a buf_4, and that a net be tapped only where its driver keeps its limits (design review, R23). Cluster 02 has the cells, but eight of the eleven nets that the terms read would pass the 0.75 ns transition limit with a branch to it:
+
+.. list-table:: Input nets with a branch to cluster 02, slow corner
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Distance (um)
+     - Load (fF)
+     - Slew (ns)
+   * - net7079 (pslverr)
+     - sdfrtp_1
+     - 181.4
+     - 22.30 to 60.26
+     - 0.309 to 0.791
+   * - _15224_
+     - nand3_1
+     - 156.4
+     - 6.98 to 39.95
+     - 0.228 to 0.954
+   * - _15221_
+     - inv_1
+     - 165.7
+     - 6.36 to 41.18
+     - 0.126 to 0.517
+   * - _15220_
+     - nand3_1
+     - 166.0
+     - 10.18 to 45.06
+     - 0.290 to 1.068
+   * - net6991 (pwdata bit 2)
+     - buf_1
+     - 169.3
+     - 23.72 to 59.27
+     - 0.451 to 1.103
+   * - _20102_
+     - a22o_1
+     - 149.7
+     - 18.50 to 50.12
+     - 0.298 to 0.767
+   * - eco_net_33164
+     - and2_1
+     - 153.9
+     - 27.98 to 60.45
+     - 0.442 to 0.928
+   * - eco_net_33155
+     - and2_1
+     - 152.6
+     - 18.34 to 50.54
+     - 0.300 to 0.781
+   * - eco_net_33153
+     - nand2b_1
+     - 157.1
+     - 6.74 to 39.84
+     - 0.168 to 0.653
+   * - eco_net_33170
+     - a21oi_1
+     - 83.5
+     - 5.83 to 24.21
+     - 0.259 to 0.839
+   * - eco_net_33168
+     - a22o_1
+     - 90.6
+     - 4.04 to 23.84
+     - 0.103 to 0.382
+
+The load is release 1.4's extracted load at ss_100C_1v60 and the Manhattan distance from the driver to cluster 02's centre at 0.20 fF/um, less than the 0.23 fF/um of release 1.4's figure for met3, with one spare input of 1.68 fF, the smallest of the spare kinds. The slew is looked up in the driver's Liberty table at its present input slew. A route is never shorter than the Manhattan distance, so each figure is a lower bound.
+
+Building the change in cluster 02 would need a driver for each of those eight nets near the register file, where only cluster 01's five free cells and its buf_4 remain, and the two outputs for the new flops would come back 180 um. The terms would then not be built near the flops that they feed, seven of the branches would be driven from size-2 gates used as buffers, and no spare would be left near the register file for a later fix. The change was therefore not forced, and the decision is open between these:
+
+- a relaxed rule for release 1.5 that lets the four terms be built in cluster 02 from buffered copies of the eight nets, with every branch's slew recorded as release 1.4 does;
+- a change that adds cells, which is not metal-only and needs new base masks;
+- a smaller register change that the five free cells of cluster 01 can build.
+
+``make error-count`` extracts release 1.4's final layout, writes the loads of the eleven nets and runs the count into ``build/ric_error/reports/error_count.rpt``. The figures, with the run that made them, are in the run record Release 1.5 spare count.
+
 .. include:: prob_tables.rst

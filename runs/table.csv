@@ -40,3 +40,4 @@ metal_dev_81dcc11,signoff,0.698,0.000,0.146,0,0,4868257,partial: PASS but goals 
 metal_record_3dd5ea9,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_metal (--record); 94.689 mW; 18 nets rerouted; 8 spares used,metal_release_1_4.rst
 release_1_4,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at f3bb0e2; metal layout restored and its checks rerun at 41cff76; CI 13.0 min,release_1_4.rst
 release_1_4_second,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at 5378e51 in one run; checks handoff and 13 bad-input tests passed,release_1_4.rst
+spare_count_c47c724,count,,,,,,,"not run: release 1.5 stopped before the edit; cluster 01 has 5 free logic cells, the two new flops need more than 5 together; 8 of 11 input nets beyond 0.75 ns with a branch to cluster 02",spare_count_release_1_5.rst
