@@ -457,7 +457,7 @@ unit:
 # in the fourth. Each lane's steps run in order and stop the lane on a failure; each lane's output is
 # printed whole when it ends, and the last line counts the steps.
 CI_BENCH_STEPS := ci-signoff ci-eco
-CI_METAL_STEPS := ci-metal
+CI_METAL_STEPS := ci-metal ci-error
 CI_UNIT_STEPS := ci-model ci-unit
 CI_FLOW_STEPS := ci-flow ci-equivalence ci-early ci-checks
 CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS) $(CI_METAL_STEPS)
@@ -1482,3 +1482,46 @@ $(ERROR_BUILD)/reports/error_count.rpt: $(HASH_DIR)/error_count
 		$@ --jobs 8)
 error-count: $(ERROR_BUILD)/reports/error_count.rpt
 	@grep -E "^(beyond|least)" $<
+
+# The registers run must pass on release 1.5's RTL and fail on release 1.4's and on two wrong versions
+# of release 1.5's: ERROR set by every write instead of by an error response, and irq not gated by
+# INT_ENABLE bit 2. The four benches are built and run side by side.
+BUS_ERROR_FAULTS := any_write irq_ungated
+BUS_ERROR_VERSIONS := 1.5 1.4 $(BUS_ERROR_FAULTS)
+.PHONY: test-bus-error-runs ci-error
+test-bus-error-runs: $(ERROR_TREE)/applied
+	@for version in $(BUS_ERROR_VERSIONS); do \
+		folder=$(ERROR_CHECK_DIR)/bus_error_$$version; rm -rf $$folder; mkdir -p $$folder; \
+		case $$version in \
+			1.5) rtl="$(ERROR_RTL)";; \
+			1.4) cp -r rtl $$folder/; \
+				for patch in eco/int_rate_rtl.patch eco/ro_error_rtl.patch; do patch -s -p1 -d $$folder < $$patch || exit 1; done; \
+				rtl="$(addprefix $$folder/,$(RTL_FILES))";; \
+			*) cp -r $(ERROR_TREE)/rtl $$folder/; \
+				patch -s -p1 -d $$folder < tests/cases/bus_error_$$version.patch || exit 1; \
+				rtl="$(addprefix $$folder/,$(RTL_FILES))";; \
+		esac; \
+		( $(call bench_compile,ric_tb,$$folder/obj) $(KIT_CELL_MODELS) $$rtl tb/models/*.v \
+			$(addprefix $(ERROR_TREE)/,$(BENCH_FILES)) > $$folder/build.log 2>&1 \
+			&& timeout 120 $$folder/obj/ric_tb +test=registers +period_ns=12.5 > $$folder/registers.log 2>&1; \
+			echo $$? > $$folder/status ) & \
+	done; wait; \
+	for version in $(BUS_ERROR_VERSIONS); do \
+		folder=$(ERROR_CHECK_DIR)/bus_error_$$version; \
+		test -s $$folder/obj/ric_tb || { tail -5 $$folder/build.log; echo "the bench of $$version did not build"; exit 1; }; \
+		if test $$version = 1.5; then \
+			if test "$$(cat $$folder/status)" = 0 && grep -q "^BENCH PASS" $$folder/registers.log && ! grep -q "BENCH FAIL" $$folder/registers.log; then \
+				echo "the registers run passes on release 1.5's RTL"; \
+			else grep -m 3 -E "ERROR|FAIL" $$folder/registers.log; echo "the registers run fails on release 1.5's RTL"; exit 1; fi; \
+		elif grep -q "^BENCH FAIL" $$folder/registers.log; then \
+			grep -m 1 "ERROR" $$folder/registers.log; \
+		else tail -3 $$folder/registers.log; echo "the registers run missed $$version or did not finish"; exit 1; fi; \
+	done; echo "the registers run rejects release 1.4's RTL and every fault: $(BUS_ERROR_FAULTS)"
+
+# release 1.5: the model's tests with the three releases' patches, the configuration's lock, design and
+# bench checks, and the registers run on release 1.4's RTL and two wrong versions of release 1.5's
+ci-error:
+	$(MAKE) error-tree
+	cd $(ERROR_TREE) && python3 -m unittest -q
+	signoff run signoff/ric_error.toml --only lock,design,bench --out build/signoff-ci-error -j 8
+	$(MAKE) test-bus-error-runs

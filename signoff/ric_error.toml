@@ -1,0 +1,80 @@
+include = ["signoff/ric.limits.toml", "signoff/ric.sources.toml"]
+name = "ric_error"
+design = "eco/error_design.json"
+
+# the layout stage judged: final, or placed for an interim run
+[vars]
+build = "build/ric_error"
+layout = "final"
+
+[files]
+synth = "build/ric_error/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ric_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ric_shift.sdc"]
+
+# macros
+# The layout uses run-time copies of the SRAM LEFs that add antenna gate areas to the input pins.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ric/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ric/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views ask 0.04 ns of transition on address and mask pins, which no cell meets"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted during layout"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot", "pstrb[2]", "pstrb[3]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-addressed, pprot is ignored, and no register has a field above bit 15"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_acknowledge", "u_cdc.config_request", "u_cdc.status_acknowledge", "u_cdc.status_request"]
+reason = "four-phase request and acknowledge of the configuration and status transfers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.released", "u_reset_core.stage"]
+reason = "the core reset is asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.released", "u_reset_apb.stage"]
+reason = "the APB reset is asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.bus_enable", "u_cdc.bus_interval", "u_cdc.bus_copy", "u_cdc.bus_packets", "u_cdc.bus_framing", "u_cdc.bus_packets_changed", "u_cdc.bus_framing_changed"]
+reason = "held buses, captured only once the synchronized request shows that they are stable"
+
+
+# Release 1.5 is planned as a metal-only change on release 1.4's layout, with two spare flops and a
+# spare clock buffer of cluster 01 joining the pclk tree. The count of spares before the edit found
+# that the spares in reach cannot build it, so no layout exists: only the lock, design and bench
+# checks apply, and the frozen table and goals wait for a change list.
