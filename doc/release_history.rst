@@ -786,3 +786,5 @@ build it under release 1.4's rules (specification, Release 1.5 metal ECO; run re
 spare count). The layout has not been edited, and the way forward is open for a decision.
 ``signoff/ric_error.toml`` serves the lock, design and bench checks of the patched RTL, which CI
 runs, and has no layout to judge.
+``.ci/run`` passed in a fresh clone of 73bdbc2 with an empty home in 8.0 minutes on an idle machine,
+with release 1.5's checks in the metal lane.

@@ -59,7 +59,7 @@ Sign-off's mutants check lists three survivors that its bench cannot catch from 
 
 Closed: releases 1.0 to 1.4, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each.
 
-Open: release 1.5. Its RTL, model and testbench patches are in `eco/` and pass the bench, but the count of spares that precedes the edit shows that the spares within reach of the register file cannot build the change under release 1.4's rules: the two new flops' terms need more cells than the five left in cluster 01, and the next cluster is 180 um away, beyond the reach of the nets that the terms read (specification, Release 1.5 metal ECO). The layout of release 1.5 has not been edited, and the choice of a way forward is open.
+Open: release 1.5. Its RTL, model and testbench patches are in `eco/` and pass the bench, but the count of spares that precedes the edit shows that the spares within reach of the register file cannot build the change under release 1.4's rules: the two new flops' terms need more cells than the five left in cluster 01, and the next cluster is 180 um away, beyond the reach of the nets that the terms read (specification, Release 1.5 metal ECO). The layout of release 1.5 has not been edited, and the choice of a way forward is open. CI passed at `73bdbc2`.
 
 Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
 
