@@ -42,7 +42,11 @@ run_job() {
   grep -E 'Verdict|Found difference|diagnosis: (points|suspect)' "$FOLDER/$1/run.log" \
     | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /'"$1"': /' | head -12
   echo "$1: $((end - start)) s"
-  case $status in
+}
+
+# Fails the check on a job's exit status, naming the log that holds the verdict.
+judge() {
+  case $2 in
     0) return ;;
     1) verdict="not equivalent" ;;
     2) verdict="no answer" ;;
@@ -50,7 +54,7 @@ run_job() {
     124) verdict="out of time" ;;
     *) verdict="could not run" ;;
   esac
-  fail "$1 job, $verdict, exit $status (log $FOLDER/$1/run.log)" $status
+  fail "$1 job, $verdict, exit $2 (log $3)" "$2"
 }
 
 # scan outputs off both netlists
@@ -97,6 +101,7 @@ threads: ${EQUIV_THREADS:-4}
 budget_wall_s: $BUDGET
 JOB
 run_job rtl
+judge rtl $status "$FOLDER/rtl/run.log"
 
 # synthesized against the layout netlist
 # Registers pair by name and keep their clock gate, or one of its copies at the leaves.
@@ -118,5 +123,22 @@ threads: ${EQUIV_THREADS:-4}
 budget_wall_s: $BUDGET
 JOB
 run_job layout
+layout_status=$status
+layout_log=$FOLDER/layout/run.log
+
+# confirmation of a difference
+# Under cloned_gates: allow eqcheck leaves a difference unverified while the layout's clock gate
+# copies have no partner. The same job without that key confirms it when a trace differs whatever
+# the copies power up in. eqcheck refuses relative paths with .., so the inputs are named in full.
+if [ $layout_status = 2 ] && grep -q "INCONCLUSIVE: unmatched-registers" "$layout_log"; then
+  mkdir -p "$FOLDER/confirm" || exit 1
+  sed -e "s|'in/|'$FOLDER/layout/in/|" -e '/^cloned_gates:/d' "$FOLDER/layout/job.yaml" > "$FOLDER/confirm/job.yaml" || exit 1
+  run_job confirm
+  if [ $status = 1 ]; then
+    layout_status=1
+    layout_log=$FOLDER/confirm/run.log
+  fi
+fi
+judge layout $layout_status "$layout_log"
 
 echo "PASS equivalence: $NETLIST against the RTL, through $SYNTH_NETLIST"
