@@ -6,6 +6,10 @@ by an SMT solver, over the outputs of registers, ports and macros. A changed inp
 copy of its new cone. The copy stops at registers and ports, and wherever a net has the same
 structure (a digest of the gates behind it, buffers seen through) as a net that the released layout
 still holds.
+
+A released netlist written from a layout also holds the scan chains and the spare cells. Spares whose
+inputs all sit on their tie net are then left out, a register pairs with the scan flop of its function,
+and the ports that scan insertion drives are kept out of the comparison and out of every copy.
 """
 
 import argparse
@@ -22,6 +26,7 @@ PORT = re.compile(r"^\s+(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", re.M)
 TRANSPARENT = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf)_\d+$")
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?df\w+$")
 TIE = "sky130_fd_sc_hd__conb_1"
+SPARE = re.compile(r"^spare_(\d+)_\w+$")
 
 
 def clean(name):
@@ -34,6 +39,10 @@ def bits(text):
     if text.startswith("{"):
         return [clean(part) for part in text[1:-1].split(",")]
     return [clean(text)]
+
+
+def scan_function(master):
+    return re.sub(r"_\d+$", "", master.replace("sky130_fd_sc_hd__df", "sky130_fd_sc_hd__sdf"))
 
 
 def lef_directions(paths):
@@ -87,6 +96,21 @@ class Netlist:
 
     def is_output(self, master, pin, outputs):
         return pin.split("[")[0] in outputs.get(master, ())
+
+    def leave_out_tied_spares(self, outputs):
+        """Drops the spare cells whose inputs all sit on their cluster's tie net and whose outputs are open."""
+        tied = []
+        for name, (master, pins) in list(self.cells.items()):
+            match = SPARE.match(name)
+            if not match:
+                continue
+            inputs = [net for pin, net in pins.items() if not self.is_output(master, pin, outputs)]
+            if len(inputs) == len(pins) and inputs and all(net == "spare_%s_lo" % match.group(1) for net in inputs):
+                tied.append(name)
+                del self.cells[name]
+                for net in set(inputs):
+                    self.loads[net] = [load for load in self.loads[net] if load[0] != name]
+        return tied
 
     def digest(self, net):
         """Structure of the logic behind a net, as a short hex string."""
@@ -286,6 +310,119 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def layout_partners(old, new, solver, layout, held, master, pins, clock):
+    """Registers of the layout with the scan-swapped function of a new one, its clock and a reset proved equal.
+
+    The layout's reset tree is rebuffered and has lost synthesis's inverter pairs, so the reset nets
+    are compared by the solver rather than by structure. A new register then takes its reset from the
+    gate that drives its partners' reset tree, not from a copy of that gate.
+    """
+    resets = {p: n for p, n in pins.items() if p in ("RESET_B", "SET_B")}
+    kin = [other for other, (other_master, other_pins) in sorted(old.cells.items())
+           if FLOP.match(other_master) and other in layout and scan_function(other_master) == scan_function(master)
+           and old.digest(other_pins["CLK"]) == clock and set(resets) <= set(other_pins)]
+    pairs = sorted({(old.cells[other][1][p], n) for other in kin for p, n in resets.items()})
+    proofs = dict(zip(pairs, solver.equal(pairs))) if pairs else {}
+    partners = [other for other in kin if all(proofs[(old.cells[other][1][p], n)] for p, n in resets.items())]
+    for pin, net in resets.items():
+        roots = set()
+        for other in partners:
+            root = old.cells[other][1][pin]
+            while root in old.driver and TRANSPARENT.match(old.cells[old.driver[root][0]][0]):
+                root = old.cells[old.driver[root][0]][1]["A"]
+            if root in old.inputs:
+                roots.add(("port", root))
+            elif root in old.driver:
+                roots.add(old.driver[root])
+        if len(roots) == 1:
+            held.setdefault(new.digest(net), roots.pop())
+    return partners
+
+
+def released_cone(netlist, net):
+    """Gates of the released cone of a net, up to registers, ports, macros and ties."""
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current not in netlist.driver:
+            continue
+        name, pin = netlist.driver[current]
+        master, pins = netlist.cells[name]
+        if name in found or FLOP.match(master) or master == TIE or not master.startswith("sky130_fd_sc_hd__"):
+            continue
+        found.add(name)
+        stack.extend(n for p, n in pins.items() if p not in netlist.output_pins[master])
+    return found
+
+
+def swept(netlist, cone, released):
+    """Gates of the cone left without loads once the changed inputs leave their released nets."""
+    dead = set()
+    moved = True
+    while moved:
+        moved = False
+        for name in sorted(cone - dead):
+            master, pins = netlist.cells[name]
+            nets = [n for p, n in pins.items() if p in netlist.output_pins[master]]
+            if all(n not in netlist.outputs and all(load in released or load[0] in dead for load in netlist.loads.get(n, []))
+                   for n in nets):
+                dead.add(name)
+                moved = True
+    return dead
+
+
+def write_report(args, old, new, tied, ports, compared, verdicts, added, copies, order, reads):
+    with open(args.report, "w") as out:
+        out.write("released netlist: %s\nchanged netlist: %s\nlayout: %s\nscope: %s\n\n" % (
+            args.released, args.changed, args.layout_def, " ".join(args.scope)))
+        out.write("tied spares left out: %d\n" % len(tied))
+        out.write("scan ports left out: %s\n\n" % (" ".join(sorted(set(args.scan_port))) or "none"))
+
+        out.write("output ports with another structure: %d, all equal\n" % len(ports))
+        for port in ports:
+            out.write("    %s equal\n" % port)
+        out.write("\n")
+
+        out.write("register inputs with another structure: %d, changed %d\n" % (len(compared), verdicts.count(False)))
+        for (name, master, pin, net, before), equal in zip(compared, verdicts):
+            out.write("    %s %s %s\n" % (name, pin, "equal" if equal else "changed"))
+        out.write("\n")
+
+        out.write("added registers: %d\n" % len(added))
+        for name in added:
+            out.write("    %s %s\n" % (name, new.cells[name][0]))
+        out.write("\n")
+
+        out.write("copied cells: %d\n" % len(order))
+        for name in order:
+            out.write("    %s %s\n" % (args.prefix + name, copies[name][0]))
+        out.write("\n")
+
+        held = sorted(reads)
+        out.write("layout cells and ports that the copies read: %d\n" % len(held))
+        for kind, pin in held:
+            if kind in ("port", "const"):
+                out.write("    %s %s\n" % (kind, pin))
+            else:
+                spare = " used spare" if SPARE.match(kind) else ""
+                out.write("    %s %s %s%s\n" % (kind, pin, old.cells[kind][0], spare))
+        out.write("\n")
+
+        cones = {(name, pin): released_cone(old, before)
+                 for (name, master, pin, net, before), equal in zip(compared, verdicts) if not equal}
+        dead = swept(old, set().union(*cones.values()), set(cones))
+        out.write("released gates left without loads by the rewiring: %d\n\n" % len(dead))
+        out.write("used spares in the released cones of the changed inputs, and whether the rewiring frees them\n")
+        for (name, pin), cone in cones.items():
+            spares = sorted(cell for cell in cone if SPARE.match(cell))
+            out.write("    %s %s: %s\n" % (name, pin, "%d" % len(spares) if spares else "none"))
+            for spare in spares:
+                master, pins = old.cells[spare]
+                nets = " ".join(n for p, n in sorted(pins.items()) if p in old.output_pins[master])
+                out.write("        %s %s %s\n" % (spare, nets, "freed" if spare in dead else "kept"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("released")
@@ -295,6 +432,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", required=True)
     parser.add_argument("--scope", action="append", required=True, help="name prefix of the changed modules")
+    parser.add_argument("--prefix", default="eco_", help="name prefix of the copied cells")
+    parser.add_argument("--layout-netlist", action="store_true",
+                        help="the released netlist is written from the layout: tied spares are left out and "
+                             "registers pair by function after the scan swap")
+    parser.add_argument("--scan-port", action="append", default=[],
+                        help="port that scan insertion drives, left out of the port comparison and never read by a copy")
+    parser.add_argument("--report", help="comparison report")
     args = parser.parse_args()
 
     outputs = lef_directions(args.lef)
@@ -303,6 +447,11 @@ def main():
     for netlist in (old, new):
         netlist.output_pins = {master: pins for master, pins in outputs.items()}
     layout = def_components(args.layout_def)
+    tied = old.leave_out_tied_spares(outputs) if args.layout_netlist else []
+    scan_ports = set(args.scan_port)
+    missing = sorted(scan_ports - {port.split("[")[0] for port in old.inputs | old.outputs})
+    if missing:
+        sys.exit("no scan port %s in the released netlist" % " ".join(missing))
 
     # where the released layout holds each digest
     held = {}
@@ -332,12 +481,15 @@ def main():
         for pin, net in sorted(pins.items()):
             if new.is_output(master, pin, outputs) or pin == "CLK":
                 continue
+            if args.layout_netlist and name in old.cells and scan_function(old.cells[name][0]) != scan_function(master):
+                sys.exit("register %s is a %s in the layout and a %s in the change" % (name, old.cells[name][0], master))
             before = old.cells[name][1].get(pin) if name in old.cells else None
             if before is None:
                 candidates.append((name, master, pin, net, None))
             elif old.digest(before) != new.digest(net):
                 candidates.append((name, master, pin, net, before))
-    ports = [port for port in sorted(new.outputs & old.outputs) if new.digest(port) != old.digest(port)]
+    ports = [port for port in sorted(new.outputs & old.outputs)
+             if port.split("[")[0] not in scan_ports and new.digest(port) != old.digest(port)]
     proofs = solver.equal([(port, port) for port in ports] + [(c[4], c[3]) for c in candidates if c[4] is not None])
     if not all(proofs[:len(ports)]):
         sys.exit("output ports change their logic, which this stage does not rewire")
@@ -351,15 +503,36 @@ def main():
     if removed:
         sys.exit("registers removed by the change, which this stage does not handle: %s" % " ".join(removed))
 
+    # registers of the same clock and reset as each new one, for its place on the chain and the tree
+    partners = {}
+    for name in added:
+        master, pins = new.cells[name]
+        reset = {p: new.digest(n) for p, n in pins.items() if p in ("RESET_B", "SET_B")}
+        clock = new.digest(pins["CLK"])
+        if args.layout_netlist:
+            partners[name] = layout_partners(old, new, solver, layout, held, master, pins, clock)
+        else:
+            partners[name] = sorted(
+                other for other, (other_master, other_pins) in old.cells.items()
+                if FLOP.match(other_master) and other in layout and other_master == master
+                and old.digest(other_pins["CLK"]) == clock
+                and all(p in other_pins and old.digest(other_pins[p]) == v for p, v in reset.items()))
+        if not partners[name]:
+            sys.exit("no register of the released layout shares the clock and reset of %s" % name)
+
     # copy the cones
     copies = {}
     order = []
+    reads = set()
 
     def source(net):
         value = new.digest(net)
         if value in held:
             kind, pin = held[value]
+            reads.add((kind, pin))
             if kind == "port":
+                if pin.split("[")[0] in scan_ports:
+                    sys.exit("the cone of %s reads scan port %s" % (net, pin))
                 return "port " + tcl_word(pin)
             if kind == "const":
                 return "const " + pin
@@ -374,27 +547,15 @@ def main():
         if value.startswith(("open", "macro")):
             sys.exit("the cone reaches %s, which the released layout does not hold" % value)
         if name not in copies:
+            if args.prefix + name in layout:
+                sys.exit("the copy %s of %s takes a name that the released layout holds" % (args.prefix + name, name))
             copies[name] = None
             inputs = {p: source(n) for p, n in sorted(pins.items()) if not new.is_output(master, p, outputs)}
             copies[name] = (master, inputs)
             order.append(name)
-        return "pin %s %s" % (tcl_word("eco_" + name), pin)
+        return "pin %s %s" % (tcl_word(args.prefix + name), pin)
 
     connections = [(name, pin, source(net)) for name, master, pin, net in changed]
-
-    # registers of the same clock and reset as each new one, for its place on the chain and the tree
-    partners = {}
-    for name in added:
-        master, pins = new.cells[name]
-        reset = {p: new.digest(n) for p, n in pins.items() if p in ("RESET_B", "SET_B")}
-        clock = new.digest(pins["CLK"])
-        partners[name] = sorted(
-            other for other, (other_master, other_pins) in old.cells.items()
-            if FLOP.match(other_master) and other in layout and other_master == master
-            and old.digest(other_pins["CLK"]) == clock
-            and all(p in other_pins and old.digest(other_pins[p]) == v for p, v in reset.items()))
-        if not partners[name]:
-            sys.exit("no register of the released layout shares the clock and reset of %s" % name)
 
     with open(args.output, "w") as out:
         out.write("# generated by flow/eco_cones.py from %s and %s; do not edit\n" % (args.released, args.changed))
@@ -410,7 +571,7 @@ def main():
         out.write("set eco_cells {\n")
         for name in order:
             master, inputs = copies[name]
-            out.write("    %s %s {\n" % (tcl_word("eco_" + name), master))
+            out.write("    %s %s {\n" % (tcl_word(args.prefix + name), master))
             for pin, text in inputs.items():
                 out.write("        %s {%s}\n" % (pin, text))
             out.write("    }\n")
@@ -419,6 +580,8 @@ def main():
         for name, pin, text in connections:
             out.write("    %s %s {%s}\n" % (tcl_word(name), pin, text))
         out.write("}\n")
+    if args.report:
+        write_report(args, old, new, tied, ports, compared, verdicts, added, copies, order, reads)
     print("registers with a changed input: %d (%s)" % (len({c[0] for c in changed}), ", ".join(sorted({c[0] for c in changed}))))
     print("registers added: %d" % len(added))
     print("cells copied: %d" % len(order))
