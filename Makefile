@@ -1369,11 +1369,11 @@ test-equivalence-used-spare: $(METAL_EQUIV_DATABASE) $(METAL_BUILD)/synth.v
 		> $(METAL_EQUIV_DIR)/used_spare_lo.log 2>&1; then \
 		echo "the equivalence check missed $$instance with B on LO"; exit 1; \
 	fi; \
-	grep "^FAIL" $(METAL_EQUIV_DIR)/used_spare_lo.log; \
-	if grep -q "^FAIL equivalence: layout job" $(METAL_EQUIV_DIR)/used_spare_lo.log \
-		&& grep -qF "suspect: $$instance " $(METAL_EQUIV_DIR)/used_spare_lo/layout/run.log; then \
-		echo "the equivalence check keeps $$instance on the tie cell's HI and rejects it on LO"; \
-	else echo "$$instance with B on LO failed for another reason"; exit 1; fi
+	grep -E "^(confirm: Verdict|FAIL)" $(METAL_EQUIV_DIR)/used_spare_lo.log; \
+	if grep -q "^FAIL equivalence: layout job, not equivalent, exit 1 " $(METAL_EQUIV_DIR)/used_spare_lo.log \
+		&& grep -qF "suspect: $$instance " $(METAL_EQUIV_DIR)/used_spare_lo/confirm/run.log; then \
+		echo "the equivalence check keeps $$instance on the tie cell's HI and finds it not equivalent on LO"; \
+	else echo "$$instance with B on LO was not found not equivalent with it among the suspects"; exit 1; fi
 
 # spare report of release 1.4
 # Release 1.3's report on the metal ECO's final layout, with release 1.3's plan for the regions and
@@ -1525,3 +1525,7 @@ ci-error:
 	cd $(ERROR_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_error.toml --only lock,design,bench --out build/signoff-ci-error -j 8
 	$(MAKE) test-bus-error-runs
+
+# release 1.5 as an all-layer ECO: the cone step on release 1.4's layout netlist, the ECO stages and
+# their checks, and the bad-input tests of the count and the stages
+include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk

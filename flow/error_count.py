@@ -94,8 +94,12 @@ def support(name):
     return {variable for variable in VARIABLES if NETS[name][1](low) != NETS[name][1](dict(low, **{variable: 1}))}
 
 
-def circuit(terms, kinds):
-    """A circuit of the given cells, in this order, that makes every term, or None."""
+class WrongCircuit(Exception):
+    pass
+
+
+def solve(terms, kinds):
+    """The solver's inputs, pin choices and outputs of a circuit of the given cells, or None."""
     inputs = []
     for term in terms:
         inputs += [net for net in TERMS[term][1] if net not in inputs]
@@ -127,6 +131,15 @@ def circuit(terms, kinds):
     model = solver.model()
     chosen = [[model.eval(pin).as_long() for pin in pins] for pins in select]
     outputs = [model.eval(value).as_long() for value in output]
+    return inputs, chosen, outputs
+
+
+def circuit(terms, kinds):
+    """A circuit of the given cells, in this order, that makes every term, or None."""
+    found = solve(terms, kinds)
+    if found is None:
+        return None
+    inputs, chosen, outputs = found
 
     # the solver's circuit, evaluated again without it
     for values in rows(terms):
@@ -135,7 +148,7 @@ def circuit(terms, kinds):
             signals.append(evaluate(kind, [signals[pin] for pin in pins]))
         for position, term in enumerate(terms):
             if signals[len(inputs) + outputs[position]] != TERMS[term][2](values):
-                sys.exit("the circuit found for %s is wrong at %s" % (term, values))
+                raise WrongCircuit("the circuit found for %s is wrong at %s" % (term, values))
     names = inputs + ["c%d" % index for index in range(len(kinds))]
     return ["c%d = %s(%s)" % (index, kind, ", ".join(names[pin] for pin in pins)) for index, (kind, pins) in enumerate(zip(kinds, chosen))]
 
@@ -266,8 +279,15 @@ def main():
         jobs.append(((term,), FREE, 5 if term.startswith("read") else 4))
     jobs.append((("error", "enable"), FREE, 5))
     jobs.append((("error", "enable"), CLUSTER, 4))
-    with multiprocessing.Pool(arguments.jobs) as pool:
-        results = pool.map(least, jobs)
+    # A wrong circuit raises in its worker and ends the pool at once. A sys.exit there would leave
+    # the pool waiting for a task that never returns.
+    results = []
+    try:
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            results.extend(pool.imap_unordered(least, jobs))
+    except WrongCircuit as error:
+        sys.exit("FAIL spare count: %s" % error)
+    results.sort(key=lambda result: jobs.index(result[0]))
     lines.append("least term cells mix circuit")
     for (terms, mix, limit), size, found in results:
         kind = "cluster" if mix == CLUSTER else "free"
