@@ -197,11 +197,14 @@ def clock_kind(design, masters, net):
 
 
 def read_report(path):
-    report = {"spares": [], "cluster": [], "source": [], "need": [], "farthest": [], "untestable": [], "used": []}
+    report = {"spares": [], "cluster": [], "source": [], "need": [], "farthest": [], "untestable": [], "used": [],
+              "free": [], "freed": []}
     shapes = {
         "spares": r"spares (\d+)",
         "used": r"used (\S+) cell (\S+) output((?: \S+ \S+)+) inputs((?: \S+ \S+)*)",
-        "cluster": r"cluster (\d+) region (\d+|reach) centre (\S+) (\S+) tie (\S+) cells (\d+)",
+        "free": r"free (\d+)",
+        "freed": r"freed (\S+) cell (\S+)",
+        "cluster": r"cluster (\d+) region (\d+|reach|regs) centre (\S+) (\S+) tie (\S+) cells (\d+)",
         "source": r"source (\d+) (clk -|gate \S+|pclk -) net (\S+) leaf (\S+) distance (\S+) slew (\S+) room (\S+)",
         "need": r"need (\d+) (clk -|gate \S+|pclk -)",
         "farthest": r"farthest (\S+) (\S+) (\S+) cluster (\d+) distance (\S+)",
@@ -392,6 +395,30 @@ def check(def_path, lef_path, report_path, changes_path=None):
     elif report["used"]:
         ok &= verdict("used spares", [f"the report has {len(report['used'])} used rows, and no change list is given"], "")
 
+    # freed spares
+    # A freed spare is off the change list, so the spare ties above hold it to its tie net with its
+    # outputs open.
+    if report["freed"] or report["free"]:
+        problems = []
+        seen = set()
+        for name, master in report["freed"]:
+            if name in seen:
+                problems.append(f"{name} is reported freed twice")
+            seen.add(name)
+            if name not in design["components"]:
+                problems.append(f"freed {name} is not in the DEF")
+            elif design["components"][name][0] != master:
+                problems.append(f"freed {name} is {design['components'][name][0]}, the report gives {master}")
+            if name in used:
+                problems.append(f"{name} is reported freed, and the change list uses it")
+        free = sum(map(len, clusters.values())) - len(used)
+        if len(report["free"]) != 1:
+            problems.append(f"the report has {len(report['free'])} free lines, one expected")
+        elif int(report["free"][0][0]) != free:
+            problems.append(f"the report counts {report['free'][0][0]} spares free, the DEF less the change list {free}")
+        ok &= verdict("freed spares", problems, f"{len(report['freed'])} freed spares off the change list, "
+                      f"{free} spares free")
+
     # clusters of the report
     problems = []
     reported = {}
@@ -407,7 +434,7 @@ def check(def_path, lef_path, report_path, changes_path=None):
             problems.append(f"cluster {cluster} centre ({x:.3f} {y:.3f}), the DEF's ({cx:.3f} {cy:.3f})")
         if tie != f"spare_{cluster}_lo":
             problems.append(f"cluster {cluster} tie {tie}, not spare_{cluster}_lo")
-        if region != "reach" and not 1 <= int(region) <= 64:
+        if region not in ("reach", "regs") and not 1 <= int(region) <= 64:
             problems.append(f"cluster {cluster} region {region}")
         if int(cells) != len(clusters[cluster]):
             problems.append(f"cluster {cluster} has {cells} cells, the DEF {len(clusters[cluster])}")

@@ -109,13 +109,40 @@ if {[info exists ::env(SPARE_CHANGES)]} {
     }
 }
 
+# spares freed by the patch
+set freed {}
+if {[info exists ::env(SPARE_FREED)]} {
+    set channel [open $::env(SPARE_FREED)]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line " "]
+        if {[lindex $fields 0] ne "freed"} continue
+        set name [lindex $fields 1]
+        if {$name in $used} {
+            error "$name is freed in $::env(SPARE_FREED) and used in the change list"
+        }
+        if {[$block findInst $name] eq "NULL"} {
+            error "$name of $::env(SPARE_FREED) is not in $stage_input"
+        }
+        lappend freed $name
+    }
+    close $channel
+    if {![llength $freed]} {
+        error "$::env(SPARE_FREED) frees no spare"
+    }
+}
+
 set report [open $reports/spare_report.rpt w]
-if {[llength $used]} {
+if {[llength $freed]} {
+    puts $report "# spare cells of release 1.5: clusters, the spares in use and those freed, the leaf inputs that can clock their flops, and reach"
+} elseif {[llength $used]} {
     puts $report "# spare cells of release 1.4: clusters, the spares in use, the leaf inputs that can clock their flops, and reach"
 } else {
     puts $report "# spare cells of release 1.3: clusters, the leaf inputs that can clock their flops, and reach"
 }
 puts $report "spares $spare_count"
+if {[llength $freed]} {
+    puts $report "free [expr {$spare_count - [llength $used]}]"
+}
 dict for {number insts} $clusters {
     lassign [dict get $centres $number] x y
     puts $report [format "cluster %s region %s centre %.2f %.2f tie spare_%s_lo cells %d" \
@@ -140,6 +167,9 @@ foreach name $used {
         }
     }
     puts $report [string trimright "used $name cell [[$inst getMaster] getName] output [join $outputs] inputs [join $inputs]"]
+}
+foreach name $freed {
+    puts $report "freed $name cell [[[$block findInst $name] getMaster] getName]"
 }
 set sources 0
 dict for {number insts} $clusters {
