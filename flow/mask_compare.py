@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import sys
@@ -70,11 +71,35 @@ def finish(lines, verdict, report_path):
     sys.exit(0 if verdict.startswith("PASS") else 1)
 
 
-old_path, new_path, report_path = sys.argv[1:]
-lines = ["Mask change report", "old GDS: %s" % old_path, "new GDS: %s" % new_path, ""]
+parser = argparse.ArgumentParser()
+parser.add_argument("old_path")
+parser.add_argument("new_path")
+parser.add_argument("report_path")
+parser.add_argument("--all-layers", metavar="FROZEN", dest="frozen",
+                    help="list every layer and fail only on these comma-separated layers, as met5,via4")
+arguments = parser.parse_args()
+old_path, new_path, report_path = arguments.old_path, arguments.new_path, arguments.report_path
+all_layers = arguments.frozen is not None
+if all_layers:
+    lines = ["Mask change report, all layers", "old GDS: %s" % old_path, "new GDS: %s" % new_path]
+    frozen = [level for level in arguments.frozen.split(",") if level]
+    lines += ["layers that must not change: %s" % (" ".join(frozen) or "none"), ""]
+else:
+    lines = ["Mask change report", "old GDS: %s" % old_path, "new GDS: %s" % new_path, ""]
 names = layer_names()
 if not names:
     finish(lines, "FAIL mask changes: no layer names in %s" % LAYER_PROPERTIES, report_path)
+
+# A frozen layer is a whole level such as met5, with all its purposes, or one purpose such as
+# met5.pin. A name the layer properties do not know would never match, so it fails the report.
+if all_layers:
+    known = set(names.values()) | {name.split(".")[0] for name in names.values()}
+    unknown = [level for level in frozen if level not in known]
+    if not frozen:
+        finish(lines, "FAIL mask changes: no layer given that must not change", report_path)
+    if unknown:
+        finish(lines, "FAIL mask changes: unknown layers %s in %s" % (", ".join(unknown), LAYER_PROPERTIES),
+               report_path)
 
 old, error = read(old_path)
 if error:
@@ -103,7 +128,7 @@ old_changed = changed_cell(old, old_keys, new_keys, differing)
 new_changed = changed_cell(new, new_keys, old_keys, differing)
 
 # layers
-rows, unchanged, base = [], [], []
+rows, unchanged, base, listing, held = [], [], [], [], []
 for layer, datatype in sorted(old_counts.keys() | new_counts.keys()):
     old_index, new_index = old.layer(layer, datatype), new.layer(layer, datatype)
     old_shapes, new_shapes = db.Region(old_top.shapes(old_index)), db.Region(new_top.shapes(new_index))
@@ -118,10 +143,17 @@ for layer, datatype in sorted(old_counts.keys() | new_counts.keys()):
 
     name = names.get((layer, datatype), "unnamed")
     pair = "%d/%d" % (layer, datatype)
+    metal = name.split(".")[0] in METAL_LEVELS and name.split(".")[-1] in METAL_PURPOSES
+    if all_layers:
+        locked = name in frozen or name.split(".")[0] in frozen
+        if count and locked:
+            held.append("%s %s" % (name, pair))
+        listing.append((name, pair, old_counts.get((layer, datatype), 0), new_counts.get((layer, datatype), 0),
+                        count, "frozen" if locked else "metal" if metal else "base", "differs" if count else "same"))
+        continue
     if not count:
         unchanged.append(pair)
         continue
-    metal = name.split(".")[0] in METAL_LEVELS and name.split(".")[-1] in METAL_PURPOSES
     if not metal:
         base.append("%s %s" % (name, pair))
     rows.append((name, pair, old_counts.get((layer, datatype), 0), new_counts.get((layer, datatype), 0),
@@ -130,6 +162,22 @@ for layer, datatype in sorted(old_counts.keys() | new_counts.keys()):
 # report
 old_only = ["%d/%d" % pair for pair in sorted(old_counts.keys() - new_counts.keys())]
 new_only = ["%d/%d" % pair for pair in sorted(new_counts.keys() - old_counts.keys())]
+if all_layers:
+    row_format = "%-22s %-14s %12s %12s %10s  %-6s  %s"
+    lines.append(row_format % ("layer", "layer/datatype", "old shapes", "new shapes", "differing", "class", "mask"))
+    lines += [row_format % row for row in listing]
+    differ = [row for row in listing if row[4]]
+    lines.append("")
+    lines.append("only in the old GDS: %s" % (" ".join(old_only) or "none"))
+    lines.append("only in the new GDS: %s" % (" ".join(new_only) or "none"))
+    lines.append("differing, %d of %d layers: %s" % (len(differ), len(listing),
+                                                     ", ".join("%s %s" % row[:2] for row in differ) or "none"))
+    if len(held) == 1:
+        finish(lines, "FAIL mask changes: frozen layer %s differs" % held[0], report_path)
+    if held:
+        finish(lines, "FAIL mask changes: frozen layers %s differ" % ", ".join(held), report_path)
+    finish(lines, "PASS mask changes: %d layers differ, none of %s" % (len(differ), " ".join(frozen)), report_path)
+
 row_format = "%-16s %-14s %12s %12s %10s  %s"
 lines.append(row_format % ("layer", "layer/datatype", "old shapes", "new shapes", "differing", "class"))
 for row in rows:
