@@ -9,6 +9,11 @@ set error_prefix err_
 set error_module_pattern {^u_regs\.}
 set error_window_margin 20.0
 
+# A new flop joins the nearest leaf of ungated pclk that has this much room under release 1.2's
+# 135 ps at the typical corner. Two flops with their wires took 22 ps from the leaf nearest the
+# register file in the first trial.
+set error_leaf_room 0.025
+
 # new spare cluster beside the register file
 set error_cluster 69
 set error_cluster_apart 40.0

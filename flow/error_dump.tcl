@@ -18,6 +18,7 @@ proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
 # of where a cell belongs and are passed over.
 set new_cells [lmap name [read_lines $build_dir/error_new_cells.txt] { $block findInst $name }]
 set targets {}
+set pin_counts {}
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $new_cells {
         set xs {}
@@ -42,8 +43,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
         if {![llength $xs]} continue
         dict set targets [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
             [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+        dict set pin_counts [$inst getName] [llength $xs]
     }
 }
+# pclk leaves
+# A new flop takes the nearest leaf of ungated pclk with room on the start layout, and its target
+# moves to the mean of its data pins and the leaf's clock pins, so that its clock wire stays short.
+set leaves {}
+foreach line [read_lines $start/leaves.tsv] {
+    lassign [split $line \t] name buffer loads slew room x y
+    dict set leaves $name [list $slew $loads [expr {$x * $dbu}] [expr {$y * $dbu}]]
+}
+set choices [open $start/flop_leaves.tsv w]
+foreach inst $new_cells {
+    if {![regexp {__s?df\w+$} [[$inst getMaster] getName]]} continue
+    lassign [dict get $targets [$inst getName]] tx ty
+    set best ""
+    dict for {name leaf} $leaves {
+        lassign $leaf slew loads cx cy
+        if {$slew_typical_limit - $slew < $error_leaf_room} continue
+        set distance [expr {abs($cx - $tx) + abs($cy - $ty)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "no pclk leaf has [expr {$error_leaf_room * 1000}] ps of room for [$inst getName]"
+    }
+    set name [lindex $best 0]
+    lassign [dict get $leaves $name] slew loads cx cy
+    set pins [dict get $pin_counts [$inst getName]]
+    dict set targets [$inst getName] [list [expr {($tx * $pins + $cx * $loads) / ($pins + $loads)}] \
+        [expr {($ty * $pins + $cy * $loads) / ($pins + $loads)}]]
+    puts $choices [join [list [$inst getName] $name [format %.1f [expr {[lindex $best 1] / double($dbu)}]]] \t]
+}
+close $choices
+
 set channel [open $start/new.tsv w]
 foreach inst $new_cells {
     if {![dict exists $targets [$inst getName]]} {

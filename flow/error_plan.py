@@ -143,7 +143,7 @@ for name, master, sites, x, y in sorted(new, key=lambda cell: (-cell[2], cell[0]
 
 # cluster
 # Release 1.3's kind and window, at the room nearest the register file's centroid that lies at least
-# the set distance from the register file's own cluster.
+# the set distance from the register file's own cluster, the fewest decap sites deciding a tie.
 spares = [(role, master, round(float(width) / site_width)) for role, master, width in table("spares.tsv")]
 own = spare_centres["01"]
 own_centre = ((min(x for x, y in own) + max(x for x, y in own)) / 2, (min(y for x, y in own) + max(y for x, y in own)) / 2)
@@ -216,8 +216,9 @@ for distance, level, first in found:
             break
         if packed:
             cost = sum(entry[5] for entry in packed)
-            if choice is None or (cost, distance) < (choice[4], choice[7]):
-                choice = (distance if choice is None else choice[0], level, first, width, cost, packed, box, distance)
+            reach = manhattan(centre_of(packed), (cx, cy))
+            if choice is None or (reach, cost) < (choice[7], choice[4]):
+                choice = (distance if choice is None else choice[0], level, first, width, cost, packed, box, reach)
             break
 if choice is None:
     raise SystemExit(f"no room for cluster {cluster} near ({cx:.1f}, {cy:.1f})")

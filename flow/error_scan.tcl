@@ -30,10 +30,15 @@ proc driver_of {net} {
 }
 
 # chain, clock and reset
-# Each new flop takes the clock leaf, scan enable and reset net of the nearest released flop with the
-# same clock and reset, and goes into the chain just ahead of it. That flop's scan input must come
+# Each new flop takes the pclk leaf that the plan chose, and the scan enable and reset net of the
+# nearest released flop with the same clock and reset, and goes into the chain just ahead of it. That flop's scan input must come
 # straight from another pclk flop, so the link broken lies between two adjacent pclk elements.
-# Synchronizer stages are passed over, since their outputs may feed only the next stage.
+# Synchronizer stages are passed over on both sides, since their outputs may feed only the next stage.
+set leaf_choices {}
+foreach line [read_lines $build_dir/plan/flop_leaves.tsv] {
+    lassign [split $line \t] name leaf
+    dict set leaf_choices $name $leaf
+}
 set report [open $reports/error_scan.rpt w]
 set links {}
 foreach {name partners} $eco_partners {
@@ -50,6 +55,7 @@ foreach {name partners} $eco_partners {
         set other [lindex $candidate 1]
         set previous [driver_of [[$other findITerm SCD] getNet]]
         if {$previous eq "NULL" || ![regexp {__s?df\w+$} [[$previous getMaster] getName]]} continue
+        if {[string match *sync.* [$previous getName]]} continue
         if {[clock_kind [$previous findITerm CLK]] ne [clock_kind [$other findITerm CLK]]} continue
         set nearest $other
         break
@@ -57,13 +63,14 @@ foreach {name partners} $eco_partners {
     if {$nearest eq "NULL"} {
         error "$name: no released pclk flop to join"
     }
-    foreach pin {CLK SCE RESET_B} {
+    foreach pin {SCE RESET_B} {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
         }
         $iterm connect [[$nearest findITerm $pin] getNet]
     }
+    [$inst findITerm CLK] connect [$block findNet [dict get $leaf_choices [$inst getName]]]
     set scan_in [$nearest findITerm SCD]
     set link [$scan_in getNet]
     $scan_in disconnect
