@@ -362,7 +362,7 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff
+handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff error-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -534,10 +534,11 @@ check-sources: $(BUILD_DIR)/final.odb
 
 # sign-off
 # Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it, the power ECO of release 1.2 on
-# that, the spare ECO of release 1.3 on that and the metal ECO of release 1.4 on that, then the
-# sign-off command on the five configurations, three at a time, each with its own output folder, and
-# the project's own checks on the five layouts beside them. The clock gate rules and the two proofs run
-# on the RTL. The band check of release 1.4 waits for both sign-off reports that it compares. Every
+# that, the spare ECO of release 1.3 on that, the metal ECO of release 1.4 on that and the all-layer
+# ECO of release 1.5 on that, then the sign-off command on the six configurations, three at a time,
+# each with its own output folder, and the project's own checks on the six layouts beside them. The
+# clock gate rules and the two proofs run on the RTL. The band checks of releases 1.4 and 1.5 wait for
+# the sign-off reports that they compare. Every
 # step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the
 # sign-off command, and the flags named after a configuration (METAL_SIGNOFF_FLAGS for ric_metal) to
 # its run alone.
@@ -546,11 +547,13 @@ ECO_SIGNOFF_OUT := build/signoff/ric_eco
 POWER_SIGNOFF_OUT := build/signoff/ric_power
 SPARE_SIGNOFF_OUT := build/signoff/ric_spare
 METAL_SIGNOFF_OUT := build/signoff/ric_metal
+ERROR_SIGNOFF_OUT := build/signoff/ric_error
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
 SPARE_SIGNOFF_FLAGS ?=
 METAL_SIGNOFF_FLAGS ?=
+ERROR_SIGNOFF_FLAGS ?=
 # A pool of three runs keeps the machine's memory in hand: five at once, beside the hand-off, ran it
 # out in the layout vs schematic and routing checks. Each run takes five jobs.
 SIGNOFF_RUNS ?= 3
@@ -558,14 +561,17 @@ SIGNOFF_JOBS ?= 5
 OWN_CHECKS := check-sources check-floorplan check-scan check-xprop report-clock report-clock-layers check-equivalence \
 	check-gates check-lane-gate check-packer-queue
 signoff_item = "$(strip $(1) $(2) $(3))"
-signoff_configurations = $(call signoff_item,ric_metal,$(METAL_SIGNOFF_OUT),$(METAL_SIGNOFF_FLAGS)) \
+signoff_configurations = $(call signoff_item,ric_error,$(ERROR_SIGNOFF_OUT),$(ERROR_SIGNOFF_FLAGS)) \
+	$(call signoff_item,ric_metal,$(METAL_SIGNOFF_OUT),$(METAL_SIGNOFF_FLAGS)) \
 	$(call signoff_item,ric_spare,$(SPARE_SIGNOFF_OUT),$(SPARE_SIGNOFF_FLAGS)) \
 	$(call signoff_item,ric_power,$(POWER_SIGNOFF_OUT),$(POWER_SIGNOFF_FLAGS)) \
 	$(call signoff_item,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) $(call signoff_item,ric,$(SIGNOFF_OUT))
 .PHONY: signoff
-signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report
+signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report \
+	error-tree error-synth error-gds error-spare-report error-mask-report
 	@mkdir -p build/signoff
-	@rm -f $(addsuffix .status,$(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT))
+	@rm -f $(addsuffix .status,$(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT) \
+		$(ERROR_SIGNOFF_OUT))
 	@( printf '%s\n' $(signoff_configurations) | xargs -P $(SIGNOFF_RUNS) -L 1 sh -c \
 		'name=$$0 out=$$1; shift; signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) "$$@" > $$out.log 2>&1; \
 		echo $$? > $$out.status' ) & pool=$$!; \
@@ -574,14 +580,16 @@ signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth met
 		$(MAKE) --no-print-directory $$check SCAN_DATABASE=$(BUILD_DIR)/final.odb \
 			EQUIV_DATABASE=$(BUILD_DIR)/final.odb || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	for check in $(ECO_OWN_CHECKS) $(POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(filter-out metal-check-band,$(METAL_OWN_CHECKS)); do \
+	for check in $(ECO_OWN_CHECKS) $(POWER_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(filter-out metal-check-band,$(METAL_OWN_CHECKS)) \
+		$(filter-out error-check-band,$(ERROR_OWN_CHECKS)); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	wait $$pool; \
-	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT); do \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT) $(ERROR_SIGNOFF_OUT); do \
 		cat $$out.log; test "$$(cat $$out.status)" = 0 || { echo "FAIL sign-off of $$out"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory metal-check-band || { echo "FAIL metal-check-band"; status=1; }; \
+	$(MAKE) --no-print-directory error-check-band || { echo "FAIL error-check-band"; status=1; }; \
 	exit $$status
 
 clean:
@@ -1436,10 +1444,10 @@ metal-picture-routed: $(METAL_BUILD)/final.odb
 	@$(metal_make) picture-routed
 
 # release 1.5
-# The bus error interrupt connects two spare flops, a spare clock buffer and spare gates of release
-# 1.3 in metal and vias alone on release 1.4's layout. Its RTL, reference model and testbench are
-# release 1.1's tree with the patches of releases 1.4 and 1.5 applied in that order, in a copy of
-# their own, and the patched RTL is synthesized as release 1.0 was, for sign-off's comparison.
+# The bus error interrupt is an all-layer ECO on release 1.4's layout. Its RTL, reference model and
+# testbench are release 1.1's tree with the patches of releases 1.4 and 1.5 applied in that order, in
+# a copy of their own, and the patched RTL is synthesized as release 1.0 was, for the cone step and
+# sign-off's comparison.
 ERROR_TREE := build/eco_error
 ERROR_PATCHES := $(sort $(wildcard eco/bus_error_*.patch))
 ERROR_BUILD := build/ric_error
@@ -1466,7 +1474,8 @@ error-synth: $(ERROR_BUILD)/synth.v
 
 # spare count of release 1.5
 # The loads of the nets that the change's terms read, on release 1.4's final layout at the slow
-# corner, and the least spare cells of each term. The count runs before any edit.
+# corner, and the least spare cells of each term. The count ran before any edit and found that the
+# spares in reach could not build the change in metal alone.
 ERROR_REACH_NETS := net7079 _15224_ _15221_ _15220_ net6991 _20102_ eco_net_33164 eco_net_33155 eco_net_33153 \
 	eco_net_33170 eco_net_33168
 .PHONY: error-count
@@ -1519,13 +1528,15 @@ test-bus-error-runs: $(ERROR_TREE)/applied
 	done; echo "the registers run rejects release 1.4's RTL and every fault: $(BUS_ERROR_FAULTS)"
 
 # release 1.5: the model's tests with the three releases' patches, the configuration's lock, design and
-# bench checks, and the registers run on release 1.4's RTL and two wrong versions of release 1.5's
+# bench checks, the registers run on release 1.4's RTL and two wrong versions of release 1.5's, and
+# the spare count's own evaluation of a wrong circuit
 ci-error:
 	$(MAKE) error-tree
 	cd $(ERROR_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_error.toml --only lock,design,bench --out build/signoff-ci-error -j 8
 	$(MAKE) test-bus-error-runs
+	$(MAKE) test-error-count
 
 # release 1.5 as an all-layer ECO: the cone step on release 1.4's layout netlist, the ECO stages and
 # their checks, and the bad-input tests of the count and the stages
-include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk
+include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk mk/error_spares.mk mk/error_mask.mk
