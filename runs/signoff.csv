@@ -29,6 +29,21 @@ ric_eco,setup_slack_ns,0.798344
 ric_eco,synth_cells,25484
 ric_eco,timed_endpoints,30059
 ric_eco,wire_length_um,1.54353e+06
+ric_error,bench_cycles,12516
+ric_error,bench_throughput_msps,19.64
+ric_error,cell_area_um2,361168
+ric_error,core_area_um2,4.86826e+06
+ric_error,die_area_um2,4.95628e+06
+ric_error,excepted_endpoints,5852
+ric_error,exceptions,12
+ric_error,hold_slack_ns,0.149704
+ric_error,max_delays_ns,12.5
+ric_error,period_ns,12.5
+ric_error,power_mw,94.6959
+ric_error,setup_slack_ns,0.697661
+ric_error,synth_cells,25519
+ric_error,timed_endpoints,30071
+ric_error,wire_length_um,1.55528e+06
 ric_metal,bench_cycles,12516
 ric_metal,bench_throughput_msps,19.64
 ric_metal,cell_area_um2,360777
