@@ -1528,15 +1528,15 @@ test-bus-error-runs: $(ERROR_TREE)/applied
 	done; echo "the registers run rejects release 1.4's RTL and every fault: $(BUS_ERROR_FAULTS)"
 
 # release 1.5: the model's tests with the three releases' patches, the configuration's lock, design and
-# bench checks, the registers run on release 1.4's RTL and two wrong versions of release 1.5's, and
-# the spare count's own evaluation of a wrong circuit
+# bench checks, the registers run on release 1.4's RTL and two wrong versions of release 1.5's, the
+# spare count's own evaluation of a wrong circuit and the fit of the terms in too small a pool
 ci-error:
 	$(MAKE) error-tree
 	cd $(ERROR_TREE) && python3 -m unittest -q
 	signoff run signoff/ric_error.toml --only lock,design,bench --out build/signoff-ci-error -j 8
 	$(MAKE) test-bus-error-runs
-	$(MAKE) test-error-count
+	$(MAKE) test-error-count test-error-fit
 
 # release 1.5 as an all-layer ECO: the cone step on release 1.4's layout netlist, the ECO stages and
 # their checks, and the bad-input tests of the count and the stages
-include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk mk/error_spares.mk mk/error_mask.mk
+include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk mk/error_spares.mk mk/error_mask.mk mk/error_fit.mk
