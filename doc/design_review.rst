@@ -233,7 +233,7 @@ The plan of release 1.4 (the read-only write error as a metal-only ECO on releas
      - A cluster's conb_1 is kept while its HI or LO reaches a used spare, and tie nets may reach the used spares of their own cluster (specification, Release 1.3 spare ECO).
      - equivalence of release 1.4's netlist with the patched RTL (``make metal-check-equivalence``), and ``make test-equivalence-used-spare``: a used spare with an input on HI passes and keeps the tie cell, and fails when that input is moved to LO
 
-The plan of release 1.5 (the bus error interrupt as a metal-only ECO on release 1.4's layout, with spare flops and a spare clock buffer) was read against the records, change list and scripts of releases 1.3 and 1.4, the register file's RTL, the equivalence flow, the spare check, sign-off's description of its frozen and equivalence checks, and the cells' Liberty views. The reading added R26 to R29, and the plan was changed for each. The count of spares that opens release 1.5 found that the spares in reach cannot build the change (specification, Release 1.5 metal ECO), so the layout was not edited and none of the four fixes has been exercised yet.
+The plan of release 1.5 (the bus error interrupt as a metal-only ECO on release 1.4's layout, with spare flops and a spare clock buffer) was read against the records, change list and scripts of releases 1.3 and 1.4, the register file's RTL, the equivalence flow, the spare check, sign-off's description of its frozen and equivalence checks, and the cells' Liberty views. The reading added R26 to R29, and the plan was changed for each. The count of spares that opened release 1.5 then found that the spares in reach cannot build the change (specification, Release 1.5 ECO, Count of spares), and release 1.5 became an all-layer ECO. The last column says what became of each finding in that ECO.
 
 .. list-table::
    :header-rows: 1
@@ -248,19 +248,54 @@ The plan of release 1.5 (the bus error interrupt as a metal-only ECO on release 
      - The project's equivalence flow pairs registers by name, and the tool has no setting that pairs different names. A used spare flop keeps its spare name in the layout, since the frozen check keys every cell by name, so the proof would end undecided on unmatched registers.
      - medium
      - The change list pairs each used spare flop with its RTL register, and the equivalence flow renames the flop in its own copy of the layout netlist before the proof.
-     - not yet run: equivalence of release 1.5's netlist with the patched RTL, and a test in which a pairing names the wrong register and the proof fails. Release 1.5 stopped at the count, before any edit
+     - does not arise: release 1.5 uses no spare flop, and its new flops keep their RTL names. The equivalence of release 1.5's netlist with the patched RTL passes (``make error-check-equivalence``, sign-off's equiv and rtl). No renaming step or test of it was written
    * - R27
      - Freeing release 1.4's ID gates by moving their inputs to the tie net would leave their outputs on metal_read_bit_0 and metal_read_bit_0_n. The equivalence flow and the spare check count a spare with a connected output as used, and the edit stage cannot take a pin off a net.
      - medium
-     - A freed spare returns to its release 1.3 state, every input on its tie net and every output unconnected. The change list can take a pin off its net with no new one, the edit stage deletes a net left with no pin, and such nets count as touched.
-     - not yet run: the spare check and equivalence on release 1.5's layout, and a test in which a freed spare's output stays on its net and the spare check fails. The count already takes spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b as freed
+     - A freed spare returns to its release 1.3 state, every input on its tie net and every output unconnected. A net left with no pin is deleted and counts as touched.
+     - the patch stage of release 1.5 frees spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b this way; ``make error-spare-check`` and ``make error-check-equivalence`` pass on its layout, and ``make test-error-spare-check`` sees the spare check fail with spare_01_a21oi's Y left on metal_read_bit_0
    * - R28
      - The pclk source of cluster 01 is the pclk root, clknet_0_pclk. Release 1.4's edit removes every wire of a touched net, and its route stage gives nets that reach no clock pin met1 to met4, which this net would match, so the clock layer report would fail on the root and routing again would repeat the fault.
      - low
      - The route stage routes clock nets on the flow's clock layers, met3 and met4 with the clock rule, and the clock arrival of every pclk register is compared with release 1.4's.
-     - not yet run: the clock layer report on release 1.5's layout and the pclk arrival table in the ECO's record
+     - reduced to the arrival table: release 1.5 touches no upper clock net, only leaf 4 of pclk. The clock layer report passes on release 1.5's layout (``make error-report-clock-layers``), and ``make error-timing`` tables every pclk register's arrival before and after at both corners
    * - R29
      - Release 1.4's band check reads sign-off's block-wide worst setup and hold. A new scan link from the second spare flop into the next chain element comes to about +0.10 ns of hold at the fast corner against release 1.4's +0.146 ns, so the check would fail although the clk domain is unchanged.
      - low
-     - Hold on the new links and the new flops' paths stays at or above release 1.4's worst less 20 ps, with the spare dlygate4sd3_1 or buf_4 where needed.
-     - not yet run: the band check on release 1.5's sign-off report and the shift mode hold of the new links. The count holds cluster 01's dlygate4sd3_1 back for this link
+     - Hold on the new links and the new flops' paths stays at or above release 1.4's worst less 20 ps.
+     - the repair stage repairs hold on the new nets with a margin of 0.15 ns; ``make error-timing`` fails when a new path's hold falls more than 20 ps under release 1.4's worst (``make test-error-timing-check`` sees it fail on a leaf over its slew), and ``make error-check-band`` compares sign-off's reports of releases 1.4 and 1.5
+
+Release 1.5 revised
+-------------------
+
+The revised plan of release 1.5 (the bus error interrupt as an all-layer ECO on release 1.4's final database, with the method of release 1.1 and a second spare cluster for the register file) was read against the records of releases 1.1, 1.3 and 1.4, the cone, patch and route scripts, the sign-off configurations and the cell LEF. The reading added R30 to R33, and the plan was changed for each. Power, the hold band and the clock tree exceptions gave no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - Release 1.0 routed before its finish stage placed decap and fill, so met1 signal wires run over those sites, and the plan holds them. sdfrtp_1 has met1 obstructions and a met1 RESET_B pin, and the cells' li1 pins are reached through met1, so a new cell on a freed site would short a held wire or be shut in, and routing the touched nets again cannot clear a held wire.
+     - high
+     - Every untouched net with a met1 wire or via over a new cell, or within spacing of its met1, joins the touched nets before the route and is counted in the nets_rerouted bound.
+     - the route and repair stages of release 1.5 (82 and 38 such nets), whose rule checks pass; ``make test-error-route-crossing`` plants a met1 wire of an untouched net across the ERROR flop and sees the stage route that net again as a crossing net. The first trial, with met1 shapes alone, ended with 30 pins that the router could not reach
+   * - R31
+     - The fallback, release 1.1's incremental route, also moves neighbouring nets, and its clock spacing stage moves start cells, against a nets_rerouted bound from the touched nets alone, cells_moved 0 and a placement check that excepts only removed cells.
+     - medium
+     - The bound counts the neighbours that the route reports, and a spacing fault is cleared by routing the new net again, never by moving a cell.
+     - the held-wire route served release 1.5 and the fallback was not used (run record Release 1.5 ECO); no stage moves a start cell, and sign-off's frozen and goals checks of ric_error hold cells_moved at 0 and nets_rerouted at the derived bound
+   * - R32
+     - Release 1.1's cone step compared two synthesized netlists. On release 1.4's layout netlist it stops twice: the RTL ties scan_out to 0 while the layout drives each from its chain's last flop, and partner flops must share a master, so the layout's sdfrtp_1 finds no dfrtp_1.
+     - medium
+     - The step leaves out the inserted scan ports and the tied spares, and pairs flops by function after the scan swap.
+     - ``make error-cones`` on release 1.4's layout netlist; ``make test-error-cones`` sees a planted fault in a register's cone reported, and ``make test-eco-cones-unchanged`` holds release 1.1's cone list to its digest
+   * - R33
+     - Copies are named ``eco_`` with their synthesized name, and release 1.4's database already holds release 1.1's copies by that rule. A netlist of nearly the same RTL numbers its cells nearby, and on a taken name the new cone would be wired to release 1.1's cell. New nets are named by a count and can collide as well.
+     - medium
+     - Release 1.5's copies and nets take the prefix ``err_``, and the patch stage stops on any name already in the database.
+     - ``make test-error-patch-name`` plants a cell under the first copy's name and sees the patch stage stop; the cone step with release 1.1's prefix stops on eco__34184_, which the layout holds

@@ -74,7 +74,38 @@ The other 44 layers of the GDS, li1 (67/20), via4 (71/44) and met5 (72/20) among
 Release 1.5
 -----------
 
-Release 1.5 is planned to add INT_STATUS bit 2 ERROR and INT_ENABLE bit 2, and to change ID to 0x52494304 (interface, Registers and Bus errors), in metal and vias alone on release 1.4's final layout, with two spare flops and a spare clock buffer of cluster 01. It has not been built. The count of spares before the edit shows that the spares within reach of the register file cannot build it under release 1.4's rules (specification, Release 1.5 metal ECO), and the choice between a relaxed rule, a change that adds cells and a smaller register change is open. No view of release 1.5 exists, and release 1.4 remains the latest release. The RTL, reference model and testbench patches of release 1.5 are in the repository, and the bench checks them against the interface.
+Release 1.5 adds INT_STATUS bit 2 ERROR and INT_ENABLE bit 2, and changes ID to 0x52494304 (interface, Registers and Bus errors). ERROR is set by every APB transfer that completes with pslverr high and is cleared by a write of 1 with pstrb bit 0, and irq is high while any INT_STATUS bit is set together with its INT_ENABLE bit. Firmware that enables bit 2 learns of every error response, also where the bus bridge drops pslverr. Ports, pins, modes and every other register are release 1.4's.
+
+Release 1.5 is an all-layer ECO on release 1.4's final layout (specification, Release 1.5 ECO), so it needs a new base mask set. The mask change report (``ric_mask_changes.rpt`` among the views) compares each layer of release 1.5's GDS with release 1.4's and fails on met5 or via4. These drawn layers differ:
+
+===============  ==============  =================
+Layer            GDS             Polygons changed
+===============  ==============  =================
+nwell            64/20           4
+diff             65/20           182
+poly             66/20           295
+licon1           66/44           2,506
+li1              67/20           178
+mcon             67/44           760
+met1             68/20           1,356
+via              68/44           1,750
+met2             69/20           1,339
+via2             69/44           736
+met3             70/20           540
+via3             70/44           233
+met4             71/20           116
+nsdm             93/44           4
+psdm             94/20           52
+npc              95/20           133
+===============  ==============  =================
+
+The pin, short and boundary layers nwell.pin, pwell.pin, li1.pin, met1.pin, poly.short and boundary (236/0) change with the cells. tap, hvtp, dnwell, via4 and met5 are unchanged, so the grid's straps and the taps are release 1.4's. The counts are of merged polygons that differ, from the run record Release 1.5 ECO.
+
+The new flops are on chain 7, the pclk chain, which grows from 141 to 143 flops. Chains 0 to 6 keep their 826 or 827 clk flops. ERROR's flop lies between u_cdc.status_packets[13] and u_cdc.status_framing[12], and INT_ENABLE bit 2's between u_regs.prdata[15] and u_cdc.captured_packets_changed. Test patterns for release 1.4 do not apply to release 1.5, since chain 7 is two bits longer.
+
+The register file has a second spare cluster, 69, centred at (292.10, 59.84) um, 55 um from cluster 01 and 11 to 49 um from the INT_STATUS and INT_ENABLE flops. It holds the sixteen cells of release 1.3's kind, tied and unclocked, and the spare report lists it with its clock sources. Release 1.5 frees release 1.4's three ID gates in cluster 01 (spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b), which the report lists as freed. Cluster 01's other five used spares keep release 1.4's error term. The report therefore counts 1,104 spares in 69 clusters, 5 in use. A later change of the size of release 1.5 can be built in metal from clusters 01 and 69 together (specification, Release 1.5 ECO).
+
+``make error-handoff`` writes release 1.5's views into ``build/ric_error/handoff/`` beside those of releases 1.0 to 1.4, and reads them back with the same checks. It also fails unless the abstract ric.lef equals release 1.4's. The figures of release 1.5 are in the run record Release 1.5 ECO.
 
 Views
 -----

@@ -775,16 +775,26 @@ Left out by the checks
 Release 1.5
 -----------
 
-Release 1.5 is not released. It adds INT_STATUS bit 2 ERROR, set by every APB transfer that
-completes with pslverr high, and INT_ENABLE bit 2, and changes ID to 0x52494304 (interface,
-Registers and Bus errors). Its RTL, reference model and testbench patches (``eco/bus_error_*.patch``)
-are applied by ``make error-tree``, and ``make test-bus-error-runs`` runs the registers run on
-release 1.5's RTL, on release 1.4's and on two wrong versions. The change was planned in metal and
-vias alone on release 1.4's layout, with the two spare flops and the clock buffer of cluster 01.
-``make error-count`` counted the spares before any edit and found that the spares in reach cannot
-build it under release 1.4's rules (specification, Release 1.5 metal ECO; run record Release 1.5
-spare count). The layout has not been edited, and the way forward is open for a decision.
-``signoff/ric_error.toml`` serves the lock, design and bench checks of the patched RTL, which CI
-runs, and has no layout to judge.
-``.ci/run`` passed in a fresh clone of 73bdbc2 with an empty home in 8.0 minutes on an idle machine,
-with release 1.5's checks in the metal lane.
+Release 1.5 adds INT_STATUS bit 2 ERROR, set by every APB transfer that completes with pslverr high,
+and INT_ENABLE bit 2, and changes ID to 0x52494304 (interface, Registers and Bus errors). Its RTL,
+reference model and testbench patches (``eco/bus_error_*.patch``) are applied by ``make
+error-tree``, and ``make test-bus-error-runs`` runs the registers run on release 1.5's RTL, on
+release 1.4's and on two wrong versions. It was first planned in metal and vias alone with the spare
+flops of cluster 01, and ``make error-count`` found before any edit that the spares in reach cannot
+build it (run record Release 1.5 spare count). It is therefore an all-layer ECO on release 1.4's final
+database with release 1.1's method, and it adds a second spare cluster beside the register file
+(specification, Release 1.5 ECO). ``make error-gds`` builds it into ``build/ric_error``.
+
+The cone step compares the new netlist with release 1.4's layout netlist and finds four register
+inputs changed and two flops new. The stages copy 49 cells named ``err_``, remove 25, free release 1.4's
+three ID gates to their tied state, plan room for the new cells and cluster 69 in decap and fill with
+the fewest decap sites, join the flops to leaf 4 of pclk, chain 7 and the APB reset, route the 112
+touched nets and the 82 held nets that cross a new cell with every other wire held, and buffer the
+new nets. The configuration ``signoff/ric_error.toml`` passed every check but the record check in the
+working tree at f6664dc, with setup +0.698 ns, hold +0.150 ns, 94.696 mW, 79 cells added, 25
+removed, none moved or resized and 239 nets rerouted (run record Release 1.5 ECO). Every project check
+passed on its layout, and ``make error-handoff`` wrote its views with release 1.4's abstract.
+
+Not yet done: the release run from a clean checkout on the six configurations, so release 1.5 is
+not signed off.
+

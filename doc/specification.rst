@@ -1357,12 +1357,15 @@ The metal ECO's sign-off configuration, ``signoff/ric_metal.toml``, includes the
 
 The results, with the run that made them, are in the run record Release 1.4 metal ECO.
 
-Release 1.5 metal ECO
----------------------
+Release 1.5 ECO
+---------------
 
-Release 1.5 adds the interrupt cause ERROR, bit 2 of INT_STATUS, with its enable in bit 2 of INT_ENABLE, and changes ID to 0x52494304 (interface, Registers and Bus errors). It is planned as a metal-only change on release 1.4's final database that uses spare flops and a spare clock buffer for the first time: the two sdfrtp_1 and the clkbuf_4 of cluster 01, the cluster nearest INT_STATUS and INT_ENABLE, clocked from the pclk root that the spare report lists for it. The RTL, reference model and testbench of release 1.5 are the patches ``eco/bus_error_*.patch``, which ``make error-tree`` applies after the patches of releases 1.1 and 1.4 to a copy under ``build/eco_error``, and ``make error-synth`` synthesizes the patched RTL into ``build/ric_error`` for sign-off's comparison. Releases 1.0 to 1.4 still build as before.
+Release 1.5 adds the interrupt cause ERROR, bit 2 of INT_STATUS, with its enable in bit 2 of INT_ENABLE, and changes ID to 0x52494304 (interface, Registers and Bus errors). It is an all-layer ECO on release 1.4's final database, made with the method of release 1.1, and it needs new base masks. The RTL, reference model and testbench of release 1.5 are the patches ``eco/bus_error_*.patch``, which ``make error-tree`` applies after the patches of releases 1.1 and 1.4 to a copy under ``build/eco_error``. ``make error-synth`` synthesizes the patched RTL with release 1.0's script. The ECO stages read release 1.4's final database and write their own databases to ``build/ric_error``, one a stage, and each stage reruns only when its inputs change. Since the base masks change anyway, the register file also gets a second spare cluster, so that the next change of this size can be made in metal. Releases 1.0 to 1.4 still build as before.
 
-Before any edit, the gates that the change needs were counted against the spares in reach. The count shows that those spares cannot build the change within the rules of release 1.4, so the layout has not been edited: there is no change list, no ECO stage and no sign-off configuration of the layout for release 1.5. The gap below is open for a decision.
+Decision
+~~~~~~~~
+
+The change was first planned as a metal-only change with the spare flops and spare gates of cluster 01. The gates that it needs were counted against the spares in reach before any edit (Count of spares, below). Cluster 01 has five logic cells left once release 1.4's ID gates are freed, and the two new flops' terms together need more than five. The next cluster lies 180 um away, and eight of the eleven nets that the terms read would pass the 0.75 ns transition limit with a branch to it, with only two buf_4 in reach. A relaxed rule would build every term far from the flops that it feeds, drive the long branches from size-2 gates used as buffers, and leave the register file with no spare at all. A smaller register change would cut a function that the interface requires. Release 1.5 is therefore an all-layer ECO. The decision changes only how the function is built: the patches, the interface and the registers run are those of the metal-only plan.
 
 Change
 ~~~~~~
@@ -1394,17 +1397,10 @@ The patch changes ric_regs alone. INT_STATUS, INT_ENABLE and the interrupt set a
      - ID bit 0 goes back to 0
      - B2 of the o2bb2ai_1 eco__34199_, on release 1.4's metal_read_bit_0_n
 
-Two of the changes need no cell. Moving B1 of eco__34205_ to eco_net_33166, the net on its D1 input, takes the ID term out of bit 1 and leaves eco_net_33164 free for bit 2. Moving B2 of eco__34199_ back to net9073 restores release 1.3's bit 0, and frees release 1.4's spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b, which would return to their release 1.3 state. The other four terms need spares.
-
-Spares in reach
+Count of spares
 ~~~~~~~~~~~~~~~
 
-Cluster 01, centred at (269.10, 27.20) um, holds the two flops and lies within 8 um of every net of the first two terms. Release 1.4's error term keeps five of its thirteen logic cells (spare_01_nor2_a, spare_01_mux2, spare_01_nand2_a, spare_01_inv_a and spare_01_o21ai), and its dlygate4sd3_1 is held for the hold of the new scan link (design review, R29). Once release 1.4's ID gates are freed, five logic cells are left: one each of inv_2, nand2_2, nor2_2, a21oi_2 and xor2_2, with the buf_4. The next cluster, 02, is centred at (356.50, 119.68) um, 179.9 um from cluster 01, and cluster 65, the third nearest, lies about 670 um away. The flops that the last two terms feed, u_regs.irq at (376.97, 17.68) and u_regs.prdata[2] at (380.65, 31.28), lie 117 and 116 um from cluster 01 and 123 and 113 um from cluster 02.
-
-Count
-~~~~~
-
-Each term was synthesized exactly from the spare cell types, with the nets above and the tie cell's outputs as inputs: a solver looks for a circuit of k cells, for k from 1 up, and each circuit that it finds is evaluated again over every input combination. The count takes the kinds of a whole cluster (two inv_2, two nand2_2, two nor2_2, a21oi_2, o21ai_2, mux2_2 and xor2_2) and the five cells left in cluster 01.
+Each term was synthesized exactly from the spare cell kinds, with the nets of release 1.4's layout as inputs. A solver looks for a circuit of k cells, for k from 1 up, and each circuit that it finds is evaluated again over every input combination. The count takes the kinds of a whole cluster (two inv_2, two nand2_2, two nor2_2, a21oi_2, o21ai_2, mux2_2 and xor2_2) and the five cells left in cluster 01 (one each of inv_2, nand2_2, nor2_2, a21oi_2 and xor2_2).
 
 .. list-table:: Least spare cells of each term
    :header-rows: 1
@@ -1428,7 +1424,7 @@ Each term was synthesized exactly from the spare cell types, with the nets above
      - 4
      - none with five cells
 
-Counted term by term, the change needs ten cells, four of them at the two new flops. The two flops' terms, counted together, cannot be built from the five cells left in cluster 01. Release 1.4's rules ask that a term be built near the flop that it feeds, that a long branch be driven from a buf_4, and that a net be tapped only where its driver keeps its limits (design review, R23). Cluster 02 has the cells, but eight of the eleven nets that the terms read would pass the 0.75 ns transition limit with a branch to it:
+Release 1.4's rules ask that a term be built near the flop that it feeds, that a long branch be driven from a buf_4, and that a net be tapped only where its driver keeps its limits (design review, R23). The next cluster, 02, is centred at (356.50, 119.68) um, 179.9 um from cluster 01, and the third nearest lies about 670 um away. The transitions below take release 1.4's extracted load at ss_100C_1v60 and a branch of the Manhattan distance to cluster 02's centre at 0.20 fF/um with one spare input of 1.68 fF, so each is a lower bound.
 
 .. list-table:: Input nets with a branch to cluster 02, slow corner
    :header-rows: 1
@@ -1496,12 +1492,197 @@ Counted term by term, the change needs ten cells, four of them at the two new fl
 
 The load is release 1.4's extracted load at ss_100C_1v60 and the Manhattan distance from the driver to cluster 02's centre at 0.20 fF/um, less than the 0.23 fF/um of release 1.4's figure for met3, with one spare input of 1.68 fF, the smallest of the spare kinds. The slew is looked up in the driver's Liberty table at its present input slew. A route is never shorter than the Manhattan distance, so each figure is a lower bound.
 
-Building the change in cluster 02 would need a driver for each of those eight nets near the register file, where only cluster 01's five free cells and its buf_4 remain, and the two outputs for the new flops would come back 180 um. The terms would then not be built near the flops that they feed, seven of the branches would be driven from size-2 gates used as buffers, and no spare would be left near the register file for a later fix. The change was therefore not forced, and the decision is open between these:
+Cone comparison
+~~~~~~~~~~~~~~~
 
-- a relaxed rule for release 1.5 that lets the four terms be built in cluster 02 from buffered copies of the eight nets, with every branch's slew recorded as release 1.4 does;
-- a change that adds cells, which is not metal-only and needs new base masks;
-- a smaller register change that the five free cells of cluster 01 can build.
+The register inputs of ric_regs in the new netlist are compared by function with those of release 1.4's layout netlist, written from its final database. In that netlist release 1.4's used spares are ordinary logic. The 1,012 tied spares are left out, and so are the scan ports that the RTL ties off, since each scan_out is driven from its chain's last flop in the layout. Flops are paired by name and by function after the scan swap, so a dfrtp_1 of the new netlist meets its sdfrtp_1 in the layout, and reset nets are compared by function because the layout's reset tree was buffered again after synthesis. Of the 122 register inputs, 121 have another structure in the new netlist and the solver finds four of them changed, the D pins of u_regs.prdata[0] to [2] and of u_regs.irq. The 18 output ports of another structure are all equal. Two flops are new, u_regs.interrupt_status[2] and u_regs.interrupt_enable[2], each taken as an sdfrtp_1 with its synthesized name.
 
-``make error-count`` extracts release 1.4's final layout, writes the loads of the eleven nets and runs the count into ``build/ric_error/reports/error_count.rpt``. The figures, with the run that made them, are in the run record Release 1.5 spare count.
+Cells in and out
+~~~~~~~~~~~~~~~~
+
+The four new cones hold 49 cells that the layout does not already hold, and they read 42 cells and ports of the layout. Release 1.4's database holds release 1.1's copies under ``eco_`` and the synthesized name, and a netlist of nearly the same RTL numbers its cells nearby, so release 1.5's copies and nets are named ``err_``, and the patch stage stops on any name that the database already holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Where they come from
+   * - copied from the new cones
+     - 49
+     - release 1.5's synthesized netlist, named ``err_``
+   * - new flops
+     - 2
+     - ERROR and INT_ENABLE bit 2, as sdfrtp_1
+   * - new spare cluster
+     - 16
+     - cluster 69, release 1.3's kind
+   * - removed
+     - 25
+     - release 1.4's cones of the four changed inputs, where nothing else reads them: 20 of release 1.1's ``eco_`` copies, three repair buffers, _39462_ of release 1.0 and eco__24109_
+   * - freed spares
+     - 3
+     - spare_01_a21oi, spare_01_inv_b and spare_01_nand2_b, release 1.4's ID gates
+   * - nets deleted
+     - 28
+     - nets left with no pin, among them metal_read_bit_0, metal_read_bit_0_n and metal_offset_id_n
+
+A taken-out cell that is one of release 1.4's used spares is not deleted. It returns to its release 1.3 state, every input on its cluster's tie net and every output unconnected, so that the spare check and the equivalence flow count it as free again. Release 1.4's error term keeps the other five used spares of cluster 01 and their nets. None of them has an input on the tie cell any more, since the freed a21oi held the only one, so the equivalence flow leaves cluster 01's conb_1 out with the tied spares. The cell stays in the layout and ties the free spares.
+
+New spare cluster
+~~~~~~~~~~~~~~~~~
+
+Cluster 69 holds the sixteen cells of release 1.3's kind, named spare_69_<cell>, with every input on its conb_1's LO, every output open, no clock and no scan. It stands at the room nearest the centroid of ric_regs' registers, (337.1, 31.6) um, that lies at least 40 um from cluster 01. The register file's rows hold runs of a few free sites between their cells, so the window may grow to three times its narrowest width, four rows high as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - window
+     - 274.16 to 310.50 um in x, 54.40 to 65.28 um in y
+   * - centre
+     - (292.10, 59.84) um
+   * - distance from the register file's centroid
+     - 73.3 um
+   * - distance from cluster 01's centre
+     - 55.0 um
+   * - distance from INT_STATUS bits 0 and 1
+     - 24.9 and 11.2 um
+   * - distance from INT_ENABLE bits 0 and 1
+     - 49.3 and 43.8 um
+   * - pclk source (spare report)
+     - clknet_0_pclk at clkbuf_leaf_1_pclk, 13.0 um away, 45 ps of room at the typical corner
+
+Room
+~~~~
+
+Release 1.4's layout is full: decap and fill stand between the cells. The plan stage finds a place for each new cell and for the cluster's cells in the free runs of decap and fill sites, and clears only what the cells cover. Each new cell starts at the mean of the placed pins on its nets, nets of more than 16 pins left out, and takes the run that clears the fewest decap sites within the smallest ring of 5 um around that point that has one. Fill thus goes first. Taps and every start cell stay, and the legalizer then runs with every start cell locked and must move nothing. The plan cleared 54 decap and 18 fill cells between 209.3 and 371.7 um in x and 13.6 and 89.8 um in y. A flop of 25 sites needs a run that wide, which the register file's rows seldom have, so the two flops stand 44 and 51 um from their starting points. The repair stage clears fill alone around its buffers. The finish stage fills every site that is left, as release 1.0's does.
+
+Clock, scan and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A new flop joins the nearest leaf of ungated pclk that has 25 ps of room under release 1.2's 135 ps at the typical corner on release 1.4's layout. Two flops and their wires took 22 ps from the leaf nearest the register file in the first trial, and only one leaf has that much room:
+
+.. list-table:: pclk leaves on release 1.4's layout, worst clock pin slew at tt_025C_1v80
+   :header-rows: 1
+
+   * - Leaf
+     - Buffer
+     - Sinks
+     - Slew (ps)
+     - Room (ps)
+   * - clknet_leaf_0_pclk
+     - clkbuf_8
+     - 16
+     - 122.5
+     - 12.5
+   * - clknet_leaf_1_pclk
+     - clkbuf_8
+     - 19
+     - 123.3
+     - 11.7
+   * - clknet_leaf_2_pclk
+     - clkbuf_8
+     - 16
+     - 130.7
+     - 4.3
+   * - clknet_leaf_3_pclk
+     - clkbuf_8
+     - 19
+     - 126.8
+     - 8.2
+   * - clknet_leaf_4_pclk
+     - clkbuf_16
+     - 19
+     - 92.8
+     - 42.2
+   * - clknet_leaf_5_pclk
+     - clkbuf_8
+     - 18
+     - 135.7
+     - -0.7
+   * - clknet_leaf_6_pclk
+     - clkbuf_8
+     - 17
+     - 120.7
+     - 14.3
+   * - clknet_leaf_7_pclk
+     - clkbuf_8
+     - 17
+     - 123.8
+     - 11.2
+
+Both flops join clknet_leaf_4_pclk, and each one's starting point moves to the mean of its data pins and the leaf's clock pins, so that its clock wire stays short. No leaf buffer is resized and no upper clock net is touched. With the two flops routed, the leaf's worst clock pin slew goes from 92.8 to 107.8 ps at the typical corner and from 144.0 to 167.2 ps at the slow one, within release 1.2's 135 ps and 0.45 ns.
+
+Each new flop joins the scan chain just ahead of the nearest released flop with the same clock and reset, where that flop's scan input comes straight from another pclk flop, so the link broken lies between two adjacent pclk elements. Synchronizer stages are passed over on both sides. u_regs.interrupt_enable[2] goes between u_regs.prdata[15] and u_cdc.captured_packets_changed, and u_regs.interrupt_status[2] between u_cdc.status_packets[13] and u_cdc.status_framing[12]. Chain 7, the pclk chain, grows from 141 to 143 flops. Each new flop takes the scan enable net of its neighbour, and its reset the synchronized APB reset on that neighbour's RESET_B (net1847), the same reset as INT_STATUS's.
+
+Route
+~~~~~
+
+Only the nets that the change touches are routed: the nets of the new and taken-out cells, the nets that gain or lose a pin, the two scan links, the leaf and the tie nets of clusters 01 and 69, 112 nets in all. Release 1.0 routed before its finish stage placed decap and fill, so met1 signal wires run over the cleared sites. The cells' pins are on li1, which the router reaches through mcon and met1, and sdfrtp_1 also has met1 obstructions and a met1 RESET_B pin, so a held met1 wire over a new cell would short it or shut its pins in. Every untouched net with a met1 wire or via over a new cell, or within 0.14 um of its met1, therefore joins the touched nets before the route, 82 nets. Every other wire is held, as release 1.4's route holds it: the held nets become special for the route with a copy of their wires, and each upper clock wire is covered on met3 and met4 by its double spacing. The router may not add cells, so antennas are cleared by layer changes. The stage stops on a rule violation, an antenna violation, a moved start cell or a touched net left unrouted. Release 1.1's incremental route, the fallback for a violation with a held wire, was not needed.
+
+Repair and finish
+~~~~~~~~~~~~~~~~~
+
+The repair stage extracts the routed layout at both corners and repairs only the new cells' nets, every other cell and net held and every placed cell locked. Slew and capacitance repair adds buffers where a copied gate drives a long net. Hold is repaired at both corners with a margin of 0.15 ns, above the flow's 0.1 ns, so that hold on the new flops' paths and scan links stays within 20 ps of release 1.4's worst hold of +0.146 ns at sign-off (design review, R29). The buffers are legalized into fill cleared around them, and their nets, with the held nets that cross them, are routed as in the route stage. Release 1.0's finish stage fills the window and connects the supplies. met5 and via4 are not touched.
+
+A later change in the two clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count's exact synthesis, run on cluster 01's five free cells and the ten logic cells of cluster 69 together, with release 1.4's nets as the inputs, finds circuits for all four terms of release 1.5 that use each cell at most once (``make error-fit``). For each term it finds every smallest set of cell kinds that builds it, rebuilds each set with the count's own solver and evaluates it over every input combination, and then chooses one set a term that the pool holds. The fit takes 11 of the 15 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cells
+     - Circuit
+   * - ERROR's D
+     - nor2_a, nor2_b and a21oi of cluster 69
+     - a21oi(nor2(pslverr, the write term), pwdata bit 2, nor2(ERROR, pslverr))
+   * - INT_ENABLE bit 2's D
+     - mux2 of cluster 69
+     - the write term selects pwdata bit 2 over the bit itself
+   * - irq's D
+     - a21oi and inv_b of cluster 01
+     - inv(a21oi(ERROR, the enable, release 1.4's term))
+   * - read value bit 2
+     - nand2_b and nor2_b of cluster 01, nand2_a, nand2_b and o21ai of cluster 69
+     - five cells on offsets 0, 8 and 9, release 1.4's read value and both flops
+
+Cluster 01's xor2 and cluster 69's two inverters and xor2 are left over. A change of release 1.5's size near the register file can therefore be built in metal from the two clusters, with the two flops of either cluster. The search covers at most five cells a term, and the fit does not judge reach or slew, which a metal-only change would count against its own layout. ``make test-error-fit`` sees the search fail with cluster 01's five cells alone and with half a cluster added.
+
+Sign-off configuration and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration, ric_error, includes the same locked limits, and files.synth is release 1.5's synthesized netlist. Its [frozen] table starts at release 1.4's final DEF and holds pins, pin order, outline, placement and the clock tree, with the layers met5 and via4. base_layers is not kept, since the change is all-layer. The exceptions are generated from the reports of the patch and place stages by ``make error-frozen-table``, and ``make error-check-frozen`` fails when the committed table differs from them: the two new flops and the two spare flops of cluster 69, which join the clock tree as sinks (the spare flops on their tie net), and the 25 removed start cells (placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added
+     - 118
+     - 49 copied cells, 2 flops and 16 spares, and at most one repair buffer on each of the 51 nets that the copies and flops drive
+   * - cells_removed
+     - 57
+     - release 1.4's cones of the four changed inputs hold 61 cells, four of them used spares of cluster 01, which stay
+   * - cells_resized
+     - 0
+     - no leaf buffer needs a larger size, since leaf 4 has the room
+   * - cells_moved
+     - 0
+     - every start cell is locked, and no stage legalizes with a start cell free
+   * - nets_rerouted
+     - 282
+     - 112 nets touched by the patch and the joins, 82 held nets crossing a new cell, 28 nets deleted and the repair stage's 60 nets, its buffers' nets and those crossing them
+   * - power_mw
+     - 95.0
+     - release 1.2's goal
+
+Timing in the clk domain, clk insertion and skew must stay within 20 ps of release 1.4's, and ``make error-check-band`` compares sign-off's reports of the two releases. The changed read, irq and pslverr paths, the new flops' paths and the new scan links must meet setup, hold, recovery and removal at every corner, and ``make error-timing`` lists their slack before and after with the pclk arrival of every register and fails when a new path's hold falls more than 20 ps under release 1.4's worst hold or a leaf leaves release 1.2's slew rule. The mask change report compares the GDS of releases 1.4 and 1.5, lists every mask that differs and fails on met5 or via4. The results, with the run that made them, are in the run record Release 1.5 ECO. The count, with the run that made it, is in the run record Release 1.5 spare count.
 
 .. include:: prob_tables.rst

@@ -1,7 +1,7 @@
 Release 1.5 spare count
 =======================
 
-Release 1.5 adds INT_STATUS bit 2 ERROR and INT_ENABLE bit 2 (interface, Bus errors) and is planned as a metal-only change on release 1.4's final layout, with the two spare flops and the clock buffer of cluster 01 (specification, Release 1.5 metal ECO). Before any edit, ``make error-count`` counted the spare cells that the change's terms need and the reach of the nets that the terms read. The run was made at c47c724 on release 1.4's final layout, whose DEF has the digest c1633557... of release 1.4's record and release runs, on 2026-12-22 in 2.6 minutes. The report is kept in ``runs/excerpts/spare_count_release_1_5.txt``.
+Release 1.5 adds INT_STATUS bit 2 ERROR and INT_ENABLE bit 2 (interface, Bus errors) and is planned as a metal-only change on release 1.4's final layout, with the two spare flops and the clock buffer of cluster 01 (specification, Release 1.5 ECO, Count of spares). Before any edit, ``make error-count`` counted the spare cells that the change's terms need and the reach of the nets that the terms read. The run was made at c47c724 on release 1.4's final layout, whose DEF has the digest c1633557... of release 1.4's record and release runs, on 2026-12-22 in 2.6 minutes. The report is kept in ``runs/excerpts/spare_count_release_1_5.txt``.
 
 Result
 ------

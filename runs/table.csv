@@ -41,3 +41,6 @@ metal_record_3dd5ea9,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric_metal 
 release_1_4,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at f3bb0e2; metal layout restored and its checks rerun at 41cff76; CI 13.0 min,release_1_4.rst
 release_1_4_second,signoff,0.698,0.000,0.146,0,0,4868257,full: PASS ric ric_eco ric_power ric_spare ric_metal (--release) at 5378e51 in one run; checks handoff and 13 bad-input tests passed,release_1_4.rst
 spare_count_c47c724,count,,,,,,,"not run: release 1.5 stopped before the edit; cluster 01 has 5 free logic cells, the two new flops need more than 5 together; 8 of 11 input nets beyond 0.75 ns with a branch to cluster 02",spare_count_release_1_5.rst
+error_trial_met1,route,,,,,"stopped: 30 pins without access",,"not run: held met1 wires over new cells taken only within spacing of the cells' met1 shapes; the rule now takes the whole footprint",error_release_1_5.rst
+error_trial_leaf0,final,0.457,0.000,0.136,0,0,,"project timing check only: both new flops on clknet_leaf_0_pclk took its typical slew from 122.5 to 144.5 ps, past 135 ps; the plan now picks a leaf with 25 ps of room",error_release_1_5.rst
+error_record_f6664dc,signoff,0.698,0.000,0.150,0,0,4868257,"full: PASS ric_error (--record) at f6664dc in the working tree; 79 cells added, 25 removed, 239 nets rerouted; band check within 3.8 ps",error_release_1_5.rst

@@ -4,7 +4,7 @@ Raker-RIC is the lossless range-image compressor of an automotive lidar sensor c
 
 ![routed layout](doc/img/routed.png)
 
-The final layout of release 1.4 (`make metal-picture-routed`), with the logic in the middle band between the two rows of SRAMs.
+The final layout of release 1.5 (`make error-picture-routed`), with the logic in the middle band between the two rows of SRAMs and the register file in the south strip.
 
 ## Releases
 
@@ -15,43 +15,41 @@ The final layout of release 1.4 (`make metal-picture-routed`), with the logic in
 | 1.2 | ffaf264 | lower power, clock network resized in place | run record Release 1.2 |
 | 1.3 | 1386478 | 68 clusters of spare cells in the base layers | run record Release 1.3 |
 | 1.4 | 41cff76 | write error on read-only registers, in metal only | run record Release 1.4 |
-| 1.5 | not released | bus error interrupt (INT_STATUS and INT_ENABLE bit 2) in metal only with spare flops, stopped at the spare count | run record Release 1.5 spare count |
+| 1.5 | not released | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 ECO |
 
 Each release after 1.0 is an ECO on the final database of the one before, and the checkout builds every release. The release history gives each release's account, figures and tests.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Latest release 1.4 | State |
+| Target | Limit | Release 1.0 | Release 1.5 | State |
 |---|---|---|---|---|
 | Core clock setup, slow corner, OCV and aging | 12.5 ns | +0.798 ns | +0.698 ns | met |
-| Hold and removal, every corner (4% early derate at ff) | 0 | +0.119 ns at ff_n40C_1v95 | +0.146 ns at ff_n40C_1v95 | met |
+| Hold and removal, every corner (4% early derate at ff) | 0 | +0.119 ns at ff_n40C_1v95 | +0.150 ns at ff_n40C_1v95 | met |
 | APB clock, scan shift at 20 MHz | 25 ns, 50 ns | met in both modes | met in both modes | met |
 | Port budgets (DSP 5.0, MAC 6.8, APB 11.3 ns; shift 25%) | as listed | sign-off sdc and slack pass | the same | met |
 | Max transition, data and clock | 0.75 ns, 0.5 ns | no violation | no violation | met |
 | Clock-pin slew, typical corner | 150 ps | 96 ps | 137 ps | met |
 | clk insertion delay, slow corner | 3.5 ns | 3.237 ns | 3.294 ns | met |
 | clk skew, slow and fast corner | 0.6 ns; release 1.2 slow at most 0.479 ns | 0.379 ns, 0.101 ns | 0.409 ns, 0.118 ns | met |
-| pclk insertion and skew, slow corner | (reported) | 0.912 ns, 0.009 ns | 0.928 ns, 0.051 ns | reported |
+| pclk insertion and skew, slow corner | (reported) | 0.912 ns, 0.009 ns | 0.941 ns, 0.036 ns | reported |
 | Clock nets above the leaves on met3/met4, double width and spacing | every net | 727 of 727 | 748 of 748 | met |
 | Static IR drop per rail, 5 mW per SRAM | 2% | 0.348% | 0.345% | met |
-| Power, sustained workload | releases 1.2 to 1.4: at most 95.0 mW | 98.209 mW | 94.689 mW | met |
-| Starting utilization, aspect | 46%, 1.6:1 | 45.97%, 1.601:1 | unchanged | met |
-| Die, fixed at RTL freeze | at most 4,960,000 um2 | 2811.98 x 1762.56 um, 4,956,283 um2 | unchanged | met |
+| Power, sustained workload | from release 1.2: at most 95.0 mW | 98.209 mW | 94.696 mW | met |
+| Die and utilization, fixed at RTL freeze | 4,960,000 um2; 46%, 1.6:1 | 4,956,283 um2; 45.97%, 1.601:1 | unchanged | met |
 | DRC, LVS, antennas, router | clean | clean | clean | met |
 | Sustained coding rate, worst-case workload | 16 MS/s | 19.64 MS/s | 19.64 MS/s | met |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (RTL with both patches) | met |
-| Mutants, all and control | 26/30, 14/20 | 29/30, 18/20 | 29/30, 18/20 (RTL with both patches) | met |
-| Placed cells | at most 66,000 (about 33,000 estimated) | 32,331 | 33,725 | met |
-| Cell area | (reported) | 353,119 um2 | 360,777 um2 | reported |
-| Spares: clusters, cells, share of release 1.2's cell area | (reported) |  | 68, 1,088, 3.3%; 8 in use | reported |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (patched RTL) | met |
+| Mutants, all and control | 26/30, 14/20 | 29/30, 18/20 | 29/30, 18/20 (patched RTL) | met |
+| Placed cells | at most 66,000 (about 33,000 estimated) | 32,331 | 33,779 | met |
+| Spares: clusters, cells, in use | (reported) |  | 69, 1,104, 5 | reported |
 | Spares: every register within reach of a cluster with a usable leaf input of its clock | 200 um |  | farthest register 198.3 um | met |
-| Release 1.4 ECO: cells added, removed, resized, moved | 0, 0, 0, 0 |  | 0, 0, 0, 0 | met |
-| Release 1.4 ECO: nets rerouted | 18 |  | 18 | met |
-| Release 1.4: setup, hold, clk latency and skew against release 1.3 | within 20 ps |  | 0, -0.1, 0, +0.1 ps | met |
-| Release 1.4: touched nets' slew and load at the slow corner | 0.75 ns; driver's limit |  | worst 0.468 ns (eco_net_33063), every load within its limit | met |
-| Release 1.4: masks that differ from release 1.3's | mcon and up only |  | mcon, met1 to met4, via to via3; li1, via4, met5 and every base layer unchanged | met |
+| Release 1.5 ECO: cells added, removed, resized, moved | 118, 57, 0, 0 |  | 79, 25, 0, 0 | met |
+| Release 1.5 ECO: nets rerouted | 282 |  | 239 | met |
+| Release 1.5: setup, hold, clk latency and skew against release 1.4 | within 20 ps |  | 0, +3.8, 0, 0 ps | met |
+| Release 1.5: slew of the new flops' pclk leaf, typical and slow | 135 ps, 0.45 ns |  | 107.8 ps, 0.167 ns | met |
+| Release 1.5: masks that change | never met5 or via4 |  | 16 drawn layers, base ones included; met5, via4 unchanged | met |
 
-Release 1.0's figures come from its release run at `bc5ce9e`, and release 1.4's from the metal ECO configuration's record run at `3dd5ea9` (run record Release 1.4 metal ECO), which the release runs at `f3bb0e2` and `5378e51` (run record Release 1.4) repeated on the same final DEF. The ECO figures of releases 1.1 to 1.3 are in the release history.
+Release 1.0's figures come from its release run at `bc5ce9e`, and release 1.5's from the ECO configuration's sign-off run at `f6664dc` (run record Release 1.5 ECO). The figures of releases 1.1 to 1.4 are in the release history.
 
 Sign-off's mutants check lists three survivors that its bench cannot catch from the ports, and the project's own checks answer them (run record Answers to the mutant survivors). The design is one flat level, so the check of flat timing across a hierarchy does not apply.
 
@@ -59,7 +57,7 @@ Sign-off's mutants check lists three survivors that its bench cannot catch from 
 
 Closed: releases 1.0 to 1.4, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each.
 
-Open: release 1.5. Its RTL, model and testbench patches are in `eco/` and pass the bench, but the count of spares that precedes the edit shows that the spares within reach of the register file cannot build the change under release 1.4's rules: the two new flops' terms need more cells than the five left in cluster 01, and the next cluster is 180 um away, beyond the reach of the nets that the terms read (specification, Release 1.5 metal ECO). The layout of release 1.5 has not been edited, and the choice of a way forward is open. CI passed at `73bdbc2`.
+Open: release 1.5 is built, and its ECO configuration passes every check of the sign-off command in the working tree but the record check, which waits for its first recorded figures. Every project check passes on its layout, and its views are written. The release run from a clean checkout on the six configurations has not been made, so release 1.5 is not signed off and release 1.4 remains the latest release.
 
 Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
 
@@ -74,12 +72,12 @@ Its four lanes run the model and unit tests, the proofs, the flow through placem
 | Target | Action |
 |---|---|
 | `make gds` | release 1.0's layout to GDS in `build/ric/` |
-| `make eco-gds`, `power-gds`, `spare-gds`, `metal-gds` | the ECOs of releases 1.1 to 1.4, into `build/ric_eco/`, `build/ric_power/`, `build/ric_spare/` and `build/ric_metal/` |
-| `make signoff` | builds the five layouts and signs them off, three at a time, with the project's checks beside them (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make error-count`, `test-bus-error-runs` | release 1.5's spare count, and its registers run on its RTL, release 1.4's and two wrong versions |
-| `make handoff` | the views for chip integration of the five releases, each read back |
+| `make eco-gds`, `power-gds`, `spare-gds`, `metal-gds`, `error-gds` | the ECOs of releases 1.1 to 1.5, into `build/ric_eco/` to `build/ric_error/` |
+| `make signoff` | builds the six layouts and signs them off, three at a time, with the project's checks beside them (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make error-checks` | the project's checks on release 1.5's layout |
+| `make handoff` | the views for chip integration of the six releases, each read back |
 
-Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, the Z3 solver's Python module for the ECO's cone search, KLayout (also for the mask change report), ImageMagick for the routed pictures, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check needs the team's locked copy of the limits beside the checkout. `build/` is never committed.
+Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, the Z3 solver (binary and Python module) for the cone step and the spare count, KLayout (also for the mask change report), ImageMagick for the routed pictures, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check needs the team's locked copy of the limits beside the checkout. `build/` is never committed.
 
 ## Documents
 
@@ -88,5 +86,5 @@ Tools needed: the `signoff` command (the project's sign-off), the synthesis, lay
 - `doc/integration.rst`: notes for chip integration and what each release changes.
 - `doc/design_review.rst`: the review of the plan and the test or run that covers each finding.
 - `doc/release_history.rst`: the release history.
-- `eco/`: the patches of releases 1.1, 1.4 and 1.5, and release 1.4's change list.
+- `eco/`: the patches of releases 1.1, 1.4 and 1.5, and the change lists of the used spares.
 - `runs/`: the table of runs (`table.csv`) and a record of each run that decided something.
