@@ -775,7 +775,7 @@ Left out by the checks
 Release 1.5
 -----------
 
-Release 1.5 adds INT_STATUS bit 2 ERROR, set by every APB transfer that completes with pslverr high,
+Release 1.5 is commit ``74045e5``. It adds INT_STATUS bit 2 ERROR, set by every APB transfer that completes with pslverr high,
 and INT_ENABLE bit 2, and changes ID to 0x52494304 (interface, Registers and Bus errors). Its RTL,
 reference model and testbench patches (``eco/bus_error_*.patch``) are applied by ``make
 error-tree``, and ``make test-bus-error-runs`` runs the registers run on release 1.5's RTL, on
@@ -795,6 +795,28 @@ working tree at f6664dc, with setup +0.698 ns, hold +0.150 ns, 94.696 mW, 79 cel
 removed, none moved or resized and 239 nets rerouted (run record Release 1.5 ECO). Every project check
 passed on its layout, and ``make error-handoff`` wrote its views with release 1.4's abstract.
 
-Not yet done: the release run from a clean checkout on the six configurations, so release 1.5 is
-not signed off.
+The release run from a fresh clone of 74045e5, beside the locked limits, gave SIGNOFF PASS on the six
+configurations in 61.3 minutes, with every project check on the six layouts and both band checks;
+release 1.5's final DEF equals the record run's. ``make handoff`` read the views of the six releases
+back, those of releases 1.0 to 1.4 equal their recorded digests but for the GDS and the clock layer
+report, and the 25 bad-input test targets passed in the same clone (run record Release 1.5).
+``.ci/run`` passed in a fresh clone of 74045e5 with an empty home in 12.6 minutes, with the spare
+count's and the fit's bad-input tests in the metal lane.
+
+Weaknesses of release 1.5:
+
+- The two flops stand 44 and 51 um from the mean of their pins, because the register file's rows
+  seldom hold a free run of 25 sites. No nearer placement was tried.
+- The leaf is chosen by its room on release 1.4's layout with a margin taken from the first trial,
+  not by a prediction of the new wire; the timing stage measures the result after the route.
+- The crossing rule takes each new cell's whole footprint on met1, wider than the rule of the plan,
+  since held met1 wires also shut in li1 pins; it routes 82 and 38 held nets again.
+- The pclk arrival table uses the flow's extraction and derates, not sign-off's timing.
+- The nets_rerouted bound adds the stages' counts, so a net that two stages route counts twice.
+- The fit of a later change in clusters 01 and 69 covers at most five cells a term, lets no two
+  terms share a cell, and judges neither reach nor slew.
+- The test of the chain list names chain 7, the pclk chain, rather than finding the new flops' chain.
+- The equivalence flow's confirmation of a difference rests on the tool's verdict without a
+  certificate.
+- Bad-input tests that need a routed layout are not in CI.
 

@@ -44,3 +44,4 @@ spare_count_c47c724,count,,,,,,,"not run: release 1.5 stopped before the edit; c
 error_trial_met1,route,,,,,"stopped: 30 pins without access",,"not run: held met1 wires over new cells taken only within spacing of the cells' met1 shapes; the rule now takes the whole footprint",error_release_1_5.rst
 error_trial_leaf0,final,0.457,0.000,0.136,0,0,,"project timing check only: both new flops on clknet_leaf_0_pclk took its typical slew from 122.5 to 144.5 ps, past 135 ps; the plan now picks a leaf with 25 ps of room",error_release_1_5.rst
 error_record_f6664dc,signoff,0.698,0.000,0.150,0,0,4868257,"full: PASS ric_error (--record) at f6664dc in the working tree; 79 cells added, 25 removed, 239 nets rerouted; band check within 3.8 ps",error_release_1_5.rst
+release_1_5,signoff,0.698,0.000,0.150,0,0,4868257,"full: PASS ric ric_eco ric_power ric_spare ric_metal ric_error (--release) at 74045e5 in one run beside the locked limits; checks, handoff, digests and 25 bad-input tests passed; CI 12.6 min",release_1_5.rst

@@ -15,7 +15,7 @@ The final layout of release 1.5 (`make error-picture-routed`), with the logic in
 | 1.2 | ffaf264 | lower power, clock network resized in place | run record Release 1.2 |
 | 1.3 | 1386478 | 68 clusters of spare cells in the base layers | run record Release 1.3 |
 | 1.4 | 41cff76 | write error on read-only registers, in metal only | run record Release 1.4 |
-| 1.5 | not released | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 ECO |
+| 1.5 | 74045e5 | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 |
 
 Each release after 1.0 is an ECO on the final database of the one before, and the checkout builds every release. The release history gives each release's account, figures and tests.
 
@@ -49,15 +49,13 @@ Each release after 1.0 is an ECO on the final database of the one before, and th
 | Release 1.5: slew of the new flops' pclk leaf, typical and slow | 135 ps, 0.45 ns |  | 107.8 ps, 0.167 ns | met |
 | Release 1.5: masks that change | never met5 or via4 |  | 16 drawn layers, base ones included; met5, via4 unchanged | met |
 
-Release 1.0's figures come from its release run at `bc5ce9e`, and release 1.5's from the ECO configuration's sign-off run at `f6664dc` (run record Release 1.5 ECO). The figures of releases 1.1 to 1.4 are in the release history.
+Release 1.0's figures come from its release run at `bc5ce9e`, and release 1.5's from the ECO configuration's record run at `f6664dc` (run record Release 1.5 ECO), which the release run at `74045e5` (run record Release 1.5) repeated on the same final DEF. The figures of releases 1.1 to 1.4 are in the release history.
 
 Sign-off's mutants check lists three survivors that its bench cannot catch from the ports, and the project's own checks answer them (run record Answers to the mutant survivors). The design is one flat level, so the check of flat timing across a hierarchy does not apply.
 
 ## State
 
-Closed: releases 1.0 to 1.4, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each.
-
-Open: release 1.5 is built, and its ECO configuration passes every check of the sign-off command in the working tree but the record check, which waits for its first recorded figures. Every project check passes on its layout, and its views are written. The release run from a clean checkout on the six configurations has not been made, so release 1.5 is not signed off and release 1.4 remains the latest release.
+Closed: releases 1.0 to 1.5, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.5 is the latest: its release run at `74045e5` passed on the six configurations with every project check, the hand-off and the bad-input tests. CI passed at `74045e5`.
 
 Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
 
