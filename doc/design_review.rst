@@ -231,7 +231,7 @@ The plan of release 1.4 (the read-only write error as a metal-only ECO on releas
      - The equivalence flow's rule of leaving out spares whose inputs are all tied also matched the conb_1, which has no input. A used spare with an input on LO, as spare_01_a21oi's B1 is, or on HI would be left undriven and read 0.
      - low
      - A cluster's conb_1 is kept while its HI or LO reaches a used spare, and tie nets may reach the used spares of their own cluster (specification, Release 1.3 spare ECO).
-     - equivalence of release 1.4's netlist with the patched RTL (``make metal-check-equivalence``), and ``make test-equivalence-used-spare``: a used spare with an input on HI passes and keeps the tie cell, and fails when that input is moved to LO
+     - equivalence of release 1.4's netlist with the patched RTL (``make metal-check-equivalence``), and ``make test-equivalence-used-spare``: a used spare with an input on HI passes and keeps the tie cell, and fails when that input is moved to LO, since release 1.5 as not equivalent with the xor2 among the suspects
 
 The plan of release 1.5 (the bus error interrupt as a metal-only ECO on release 1.4's layout, with spare flops and a spare clock buffer) was read against the records, change list and scripts of releases 1.3 and 1.4, the register file's RTL, the equivalence flow, the spare check, sign-off's description of its frozen and equivalence checks, and the cells' Liberty views. The reading added R26 to R29, and the plan was changed for each. The count of spares that opened release 1.5 then found that the spares in reach cannot build the change (specification, Release 1.5 ECO, Count of spares), and release 1.5 became an all-layer ECO. The last column says what became of each finding in that ECO.
 

@@ -766,8 +766,10 @@ Left out by the checks
 - The spare report still counts the used spares' pins among the 6,936 untestable faults.
 - The stage checks compare cell places, masters and the cell count with the start, and sign-off's
   frozen check and goals cover the names.
-- In the equivalence test of R25 the planted input moved to LO leaves the proof undecided (unmatched
-  registers) rather than giving a counterexample.
+- In the equivalence test of R25 the planted input moved to LO left the proof undecided (unmatched
+  registers) rather than giving a counterexample. Since release 1.5 the equivalence flow runs such a
+  job again without the clock gate copies' let-off, and the test ends not equivalent with the xor2
+  among the suspects.
 - The bad-input tests that need a routed layout (``make test-metal-route-clock``, ``make
   test-equivalence-used-spare``, ``make test-metal-spare-check``, ``make test-mask-report``, ``make
   test-metal-check-band``) are not in CI.
