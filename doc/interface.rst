@@ -138,12 +138,12 @@ MAC stream
 
 A word is taken on each rising clk edge at which mac_valid and mac_ready are both high. Once mac_valid is high, mac_valid, mac_data and mac_last hold until the word is taken. mac_ready may change in any cycle and is used without a register, so no word is lost or repeated at any pattern of mac_ready. mac_valid is low while rst_n is asserted and until the configuration has been copied after release.
 
-Frames on the stream are packets, each ending with mac_last on its CRC word, and the one-word end marker 0x5249FFFF that follows every release of rst_n. Packets are sent in firing order, one per firing, with no gap words.
+Frames on the stream are packets, each ending with mac_last on its CRC word, and the one-word end marker 0x5249FFFF that follows every release of rst_n. Packets are sent in firing order, one per firing, with no gap words. Inside a packet mac_valid stays high from the header word to the CRC word.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot is ignored. pready is low while presetn is asserted or being released and high otherwise, so every access completes without wait states. An access to an address not listed completes with pslverr high, reads 0 and writes nothing. A write to a read-only register (RO in the table) completes with pslverr high and writes nothing from release 1.4, and a read of it completes with pslverr low. pstrb selects the bytes written in RW fields and has no effect on pslverr.
+Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot is ignored. pready is low while presetn is asserted or being released and high otherwise, so every access completes without wait states. An access to an address not listed completes with pslverr high, reads 0 and writes nothing. A write to a read-only register (RO in the table) completes with pslverr high and writes nothing from release 1.4, and a read of it completes with pslverr low. pstrb selects the bytes written in RW fields and has no effect on pslverr. Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +182,12 @@ Registers are 32 bits wide at word addresses. paddr bits 1:0 are ignored. pprot 
      - PACKETS
      - RO
      - 0
-     - packets sent since the last rst_n, as last reported
+     - packets counted since the last rst_n, as last reported. The core counts a packet when its CRC word enters the four-word output queue, so the count can lead the packets that the MAC has taken by one
    * - 0x018
      - FRAMING
      - RO
      - 0
-     - bits 15:0 firings with a framing error since the last rst_n
+     - bits 15:0 firings with a framing error since the last rst_n, as last reported. The core counts one when the header of a flagged packet enters the output queue
    * - 0x020
      - INT_STATUS
      - RW1C
@@ -249,12 +249,12 @@ Packet interrupt rate
 
 Each status transfer brings the core's packet count and a flag that says whether the count changed since the previous transfer. A transfer whose flag is set sets INT_STATUS.PACKET if some bit of PACKETS at or above bit SHIFT differs between the value before the transfer and the value that it brings. In other words, PACKET is set by the transfer that takes PACKETS across a multiple of 2^SHIFT, counting the wrap from 0xFFFFFFFF to 0 as such a crossing. A transfer whose flag is low updates PACKETS and sets nothing.
 
-With SHIFT at 0 every transfer that brings a new count sets PACKET, which is the behaviour of release 1.0. With SHIFT at 1 PACKET is set by the transfer that brings PACKETS to or past an even value, and with SHIFT at 15 to or past a multiple of 32,768. A transfer that brings several packets sets PACKET once if any multiple of 2^SHIFT lies in the step, so no multiple is missed. A transfer is captured at the pclk edge at which PACKETS takes its new value, and it sets PACKET at the next edge. The SHIFT used is the value held before the capture edge.
+With SHIFT at 0 every transfer that brings a new count sets PACKET, which is the behaviour of release 1.0. With SHIFT at 1 PACKET is set by the transfer that brings PACKETS to or past an even value, and with SHIFT at 15 to or past a multiple of 32,768. A transfer that brings several packets sets PACKET once if any multiple of 2^SHIFT lies in the step, so no multiple is missed. A transfer is captured at the pclk edge at which PACKETS takes its new value, and it sets PACKET at the next edge. The SHIFT used is the value held before the capture edge. Status transfers start more than 4 pclk plus 4 clk cycles and at most 6 pclk plus 6 clk cycles apart, so PACKETS and FRAMING show a change of the core's counters within 9 pclk plus 6 clk cycles, and an INT_STATUS bit that the transfer sets follows one pclk cycle later.
 
 Configuration transfers
 -----------------------
 
-A write to CTRL or INTERVAL, or a write of 1 to COMMAND.RESTART, launches a configuration transfer of CTRL and INTERVAL as they are after the write. If a transfer is in flight, the new one waits for it to finish and then carries the values current at that time. Several writes while a transfer is in flight cause one more transfer. The core applies a transfer at the start of its next firing, which is a restart firing. STATUS.CONFIG_PENDING is high from the write until the transfer has been acknowledged. The transfers after either reset do not set it. pstrb bit 0 gates COMMAND.RESTART and the INT_STATUS clear. A write to CTRL or INTERVAL launches a transfer even with pstrb zero.
+A write to CTRL or INTERVAL, or a write of 1 to COMMAND.RESTART, launches a configuration transfer of CTRL and INTERVAL as they are after the write. If a transfer is in flight, the new one waits for it to finish and then carries the values current at that time. Several writes while a transfer is in flight cause one more transfer. The core applies a transfer at the start of its next firing, which is a restart firing. STATUS.CONFIG_PENDING is high from the write until the transfer has been acknowledged. The transfers after either reset do not set it. If no transfer is waiting or in flight, the core holds the written values within 2 pclk plus 3 clk cycles of the write's completion, and CONFIG_PENDING falls within 5 pclk plus 3 clk cycles. Otherwise the core holds them within 6 pclk plus 9 clk cycles, and CONFIG_PENDING falls within 10 pclk plus 9 clk cycles. pstrb bit 0 gates COMMAND.RESTART and the INT_STATUS clear. A write to CTRL or INTERVAL launches a transfer even with pstrb zero.
 
 Requests that meet
 ------------------
@@ -271,7 +271,7 @@ Requests that meet
    * - Configuration transfer arriving in the middle of a firing
      - applied at the next firing boundary; the current firing is coded with the old configuration
    * - rst_n while a configuration transfer is in flight
-     - the transfer completes or is dropped; the copy after release brings the current values. If the core takes the waiting transfer before its first status transfer, that status transfer brings PACKETS = 0 with its flag set, so INT_STATUS.PACKET is set once if the count before the reset had a bit at or above SHIFT, and PACKETS reads 0
+     - the transfer completes or is dropped; the copy after release brings the current values. If the core takes the waiting transfer before its first status transfer, that status transfer brings PACKETS = 0 with its flag set, and FRAMING = 0 with its flag set if the framing count before the reset was not 0. INT_STATUS.PACKET is then set once if the packet count before the reset had a bit at or above SHIFT, INT_STATUS.FRAMING is set if the framing count was not 0, and PACKETS and FRAMING read 0
    * - Write to INT_RATE that completes at the capture edge of a status transfer
      - the transfer is judged with the SHIFT held before the write; the written SHIFT applies from the next transfer
    * - Write of one to INT_STATUS.PACKET that completes at the capture edge of a status transfer or at the edge after it
@@ -293,7 +293,7 @@ Requests that meet
    * - Lanes writing one packet buffer in the same cycle
      - round-robin arbitration; the order of writes is free, the contents are fixed by address
    * - Write to a read-only register in the first pclk cycle after presetn is released
-     - the access completes once pready is high, at the earliest two pclk cycles after release, with pslverr high, and writes nothing
+     - the access completes once pready is high, at the earliest at the fourth rising pclk edge after release, with pslverr high, and writes nothing
    * - Write to a read-only register in the cycle in which a status transfer updates PACKETS or FRAMING
      - the write completes with pslverr high and writes nothing. The transfer's update is not lost. PACKETS and FRAMING take the values that it brings, and it sets INT_STATUS bits as it would without the write
    * - Write of one to INT_STATUS.ERROR as the transfer right after a failing one
@@ -311,13 +311,13 @@ Requests that meet
    * - presetn in mid-traffic while ERROR is set
      - ERROR, INT_ENABLE, pslverr and irq return to 0 at once. A transfer cut by presetn does not set ERROR, and its response is lost
    * - Failing access in the first pclk cycle after presetn is released
-     - the access completes once pready is high, at the earliest two pclk cycles after release, with pslverr high, and sets ERROR at the end of that access phase
+     - the access completes once pready is high, at the earliest at the fourth rising pclk edge after release, with pslverr high, and sets ERROR at the end of that access phase
    * - Write with pstrb at 0
      - to a read-only register or an address not listed, pslverr is high as with any other pstrb. To a RW register or COMMAND, pslverr is low and no field is written, but a write to CTRL or INTERVAL still launches a configuration transfer
 
 Reset and start-up
 ------------------
 
-After rst_n is released the core asks the pclk side for its configuration. dsp_ready and mac_valid stay low until the copy has been applied. The first word on the MAC stream is then the end marker 0x5249FFFF, and the first packet is a restart packet with firing sequence number 0. If presetn is held while rst_n is released, the copy is sent once presetn has been released.
+After rst_n is released the core asks the pclk side for its configuration. dsp_ready and mac_valid stay low until the copy has been applied. The first word on the MAC stream is then the end marker 0x5249FFFF, whatever CTRL.ENABLE the copy brings, and the first packet is a restart packet with firing sequence number 0. If presetn is held while rst_n is released, the copy is sent once presetn has been released.
 
-In the first cycle after rst_n is released, dsp_ready is low and a beat offered is not taken. In the first pclk cycle after presetn is released, pready is still low, so the first APB access completes at the earliest two pclk cycles after release. An access to INT_RATE in that first cycle after presetn completes like any other access once pready is high, and a write to it in the first clk cycle after rst_n is released is taken, since pclk registers are not reset by rst_n.
+In the first cycle after rst_n is released, dsp_ready is low and a beat offered is not taken. pready comes from a register reset by the synchronized presetn. It rises at the third rising edge of pclk after presetn is released, counting from the first edge that follows the release by the recovery time of the synchronizer, so the first APB access completes at the earliest at the fourth. An access to INT_RATE in the first pclk cycle after presetn is released completes like any other access once pready is high, and a write to it in the first clk cycle after rst_n is released is taken, since pclk registers are not reset by rst_n.

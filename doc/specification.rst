@@ -115,7 +115,7 @@ Prediction and context
 
 The prediction is the median edge detector of JPEG-LS (Section A.4): Px = min(a, b) if c >= max(a, b), Px = max(a, b) if c <= min(a, b), and Px = a + b - c otherwise. Px always lies in 0 to 16383.
 
-The gradients are D1 = d - b, D2 = b - c and D3 = c - a. Each is quantized to Qi in -4 to 4 with the thresholds T1 = 18, T2 = 82 and T3 = 306, the standard's defaults for MAXVAL = 16383 and NEAR = 0 (Section C.2.4.1.1):
+The gradients are D1 = d - b, D2 = b - c and D3 = c - a. Each is quantized to Qi in -4 to 4 with the thresholds T1 = 18, T2 = 82 and T3 = 306 (the standard's defaults for MAXVAL = 16383 and NEAR = 0 would be 18, 67 and 276, Section C.2.4.1.1):
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ Binarization
 A normal sample is coded as context bins followed by bypass bins.
 
 - Context bins: bin i (i = 0, 1, ...) is 1 while i < m. If m < 12 there are m + 1 bins, the last being 0. If m >= 12 there are twelve bins, all 1, and the sample is an escape.
-- Bypass bins: for an escape, the 14 bits of m - 12, most significant first, then the 2 bits of s. Otherwise the 2 bits of s alone.
+- Bypass bins: for an escape, the 14 bits of m - 12, most significant first, then the 2 bits of s, most significant first. Otherwise the 2 bits of s alone, in the same order.
 
 Bin i uses probability state min(i, 3) of its context's word. Bypass bins are coded in groups of four in the order above, the last group of a non-escape sample holding two bins.
 
@@ -289,7 +289,9 @@ The packet counter counts a packet when its CRC word enters the queue, and it al
 Configuration and status crossing
 ---------------------------------
 
-ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. The input stage applies them at its next firing boundary, which is the beat after dsp_last (or after the last discarded beat of a long firing). The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, so the counters cleared by rst_n raise no interrupt, with one exception. If a configuration transfer is in flight when rst_n is asserted, the core can take it before its first status transfer, which then compares the cleared count with the held bus of the old one and carries the packet flag. PACKET is then set once and PACKETS reads 0 (interface, Requests that meet).
+ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. The input stage applies them at its next firing boundary, which is the beat after dsp_last (or after the last discarded beat of a long firing). The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, so the counters cleared by rst_n raise no interrupt, with one exception. If a configuration transfer is in flight when rst_n is asserted, the core can take it before its first status transfer, which then compares the cleared counts with the held bus of the old one. It carries the packet flag, and the framing flag if the framing count before the reset was not 0. PACKET is then set once, FRAMING is set if that count was not 0, and PACKETS and FRAMING read 0 (interface, Requests that meet).
+
+Each synchronizer has two stages, so a level that changes at an edge of one clock is acted on at the third edge of the other clock after the change, at most three of its cycles later. A write completes at pclk edge W, config_launch is high after W, the wait flag is set at W+1, and if the handshake is idle the request rises with the held bus at W+2. The core captures the bus at the third clk edge after that, at most 2 pclk plus 3 clk cycles after W. The pclk side sees the acknowledge and clears write_flight, which ends CONFIG_PENDING, at the third pclk edge after the capture, at most 5 pclk plus 3 clk cycles after W. The four phases of a transfer take more than 4 pclk plus 4 clk cycles and at most 6 pclk plus 6 clk cycles from one request to the next. A transfer that started at W or earlier carries the old values, and the write is carried by the next one, so the core holds its values within 6 pclk plus 9 clk cycles. A waiting transfer that starts at W+1 already carries the written values, but the launch of the write sets the wait flag again and one more transfer follows, so CONFIG_PENDING falls within 10 pclk plus 9 clk cycles. A change of the core's counters is put on the held bus by the next status transfer, at most 6 pclk plus 6 clk cycles later, and captured into PACKETS and FRAMING at most 3 pclk cycles after that, within 9 pclk plus 6 clk cycles in all.
 
 In release 1.1 the packet flag is tested again where the pclk side captures it. The capture register of the flag takes it only if some bit of PACKETS at or above INT_RATE.SHIFT differs between the captured count (status_packets) and the held bus (bus_packets), with the mask decoded from the four SHIFT flops in ric_regs. Both values are stable at the capture, so the test lies inside the qualified crossing of the held bus and adds no flop of its own.
 
