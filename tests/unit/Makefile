@@ -6,7 +6,8 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert
 RTL := $(ROOT)/rtl
 MODEL := $(ROOT)/model/ric_model.py
 
-.PHONY: all predict binarize input input5 cdc cdc-fault
+.PHONY: all predict binarize input input5 cdc cdc-fault packer-stress packer-stress-faults coder-segments \
+	coder-segments-fault packetizer-next packetizer-next5 packetizer-next-fault
 
 all: predict binarize input input5
 
@@ -51,3 +52,91 @@ cdc-fault:
 	fi
 	grep -m 1 "configuration bus captured" $(BUILD)/cdc_fault/run.log \
 	  || { tail -3 $(BUILD)/cdc_fault/run.log; echo "the crossing bench failed for another reason"; exit 1; }
+
+# Release 1.6's packer writes each word at its place, with write_next for a word of the next segment,
+# and its packetizer takes write_next. RTL names the folder of such a tree, for example
+# RTL=$(ROOT)/build/eco_fixes/rtl.
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+PACKETIZER_FILES = $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v $(RTL)/ric_clock_gate.sv \
+  $(ROOT)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL)/ric_sram_512x32.sv
+CODER_SEEDS := 1 2 3
+PACKER_FAULTS := run_data stack_two clear_first
+
+packer-stress:
+	mkdir -p $(BUILD)/packer_stress
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/packer_stress/obj --top-module ric_packer_stress_tb -GSEED=$(SEED) \
+	  $(RTL)/ric_packer.sv ric_packer_stress_tb.sv
+	$(BUILD)/packer_stress/obj/Vric_packer_stress_tb +verilator+seed+$(SEED)
+
+# The stress bench must fail on a run word written as 0x00ffffff, on a stack of two clears and on
+# clears served beside the word queue. The stack of two runs with the packer's assertions off, so the
+# bench's own check of pack_ready has to catch it.
+packer-stress-faults:
+	for fault in $(PACKER_FAULTS); do \
+	  case $$fault in \
+	    run_data) expected="00ffffff, expected ffffffff"; options="";; \
+	    stack_two) expected="pack_ready low while every write was granted"; options="+verilator+noassert";; \
+	    clear_first) expected="ffffffff, expected 00000000"; options="";; \
+	  esac; \
+	  folder=$(BUILD)/packer_$$fault; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder/rtl; \
+	  cp $(RTL)/ric_packer.sv $$folder/rtl/; \
+	  patch -s -p1 -d $$folder < $(ROOT)/tests/cases/packer_$$fault.patch || exit 1; \
+	  $(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $$folder/obj --top-module ric_packer_stress_tb -GSEED=$(SEED) \
+	    $$folder/rtl/ric_packer.sv ric_packer_stress_tb.sv > $$folder/build.log 2>&1 || { tail -5 $$folder/build.log; exit 1; }; \
+	  if $$folder/obj/Vric_packer_stress_tb +verilator+seed+$(SEED) $$options > $$folder/run.log 2>&1; then \
+	    echo "the packer stress bench missed packer_$$fault"; exit 1; \
+	  fi; \
+	  grep -m 1 "$$expected" $$folder/run.log \
+	    || { tail -3 $$folder/run.log; echo "the packer stress bench failed packer_$$fault for another reason"; exit 1; }; \
+	done
+
+coder-segments:
+	mkdir -p $(BUILD)/coder_segments
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/coder_segments/obj --top-module ric_coder_segments_tb \
+	  $(RTL)/ric_prob_pkg.sv $(RTL)/ric_coder.sv $(RTL)/ric_packer.sv ric_coder_segments_tb.sv
+	for seed in $(CODER_SEEDS); do \
+	  python3 ric_coder_vectors.py --seed $$seed --out $(BUILD)/coder_segments/seed$$seed || exit 1; \
+	  $(BUILD)/coder_segments/obj/Vric_coder_segments_tb +vectors=$(BUILD)/coder_segments/seed$$seed \
+	    +verilator+seed+$$seed || exit 1; \
+	done
+
+# The coder bench must fail on the run word written as 0x00ffffff.
+coder-segments-fault:
+	rm -rf $(BUILD)/coder_segments_fault
+	mkdir -p $(BUILD)/coder_segments_fault/rtl
+	cp $(RTL)/ric_packer.sv $(BUILD)/coder_segments_fault/rtl/
+	patch -s -p1 -d $(BUILD)/coder_segments_fault < $(ROOT)/tests/cases/packer_run_data.patch
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/coder_segments_fault/obj --top-module ric_coder_segments_tb \
+	  $(RTL)/ric_prob_pkg.sv $(RTL)/ric_coder.sv $(BUILD)/coder_segments_fault/rtl/ric_packer.sv ric_coder_segments_tb.sv
+	python3 ric_coder_vectors.py --seed $(SEED) --out $(BUILD)/coder_segments_fault/vectors
+	if $(BUILD)/coder_segments_fault/obj/Vric_coder_segments_tb +vectors=$(BUILD)/coder_segments_fault/vectors \
+	  +verilator+seed+$(SEED) > $(BUILD)/coder_segments_fault/run.log 2>&1; then \
+	  echo "the coder bench missed a run word written as 0x00ffffff"; exit 1; \
+	fi
+	grep -m 1 "00ffffff, expected ffffffff" $(BUILD)/coder_segments_fault/run.log \
+	  || { tail -3 $(BUILD)/coder_segments_fault/run.log; echo "the coder bench failed for another reason"; exit 1; }
+
+packetizer-next packetizer-next5: packetizer-next%:
+	mkdir -p $(BUILD)/packetizer_next$*
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BUILD)/packetizer_next$*/obj \
+	  --top-module ric_packetizer_next_tb $(if $*,-GLANES=$*) -GSEED=$(SEED) \
+	  $(PACKETIZER_FILES) $(RTL)/ric_packetizer.sv ric_packetizer_next_tb.sv
+	$(BUILD)/packetizer_next$*/obj/Vric_packetizer_next_tb +verilator+seed+$(SEED)
+
+# The packetizer bench must fail on a packetizer that puts a next-segment write in the open buffer.
+packetizer-next-fault:
+	rm -rf $(BUILD)/packetizer_next_fault
+	mkdir -p $(BUILD)/packetizer_next_fault/rtl
+	cp $(RTL)/ric_packetizer.sv $(BUILD)/packetizer_next_fault/rtl/
+	patch -s -p1 -d $(BUILD)/packetizer_next_fault < $(ROOT)/tests/cases/packetizer_next_ignored.patch
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BUILD)/packetizer_next_fault/obj \
+	  --top-module ric_packetizer_next_tb -GSEED=$(SEED) \
+	  $(PACKETIZER_FILES) $(BUILD)/packetizer_next_fault/rtl/ric_packetizer.sv ric_packetizer_next_tb.sv
+	if $(BUILD)/packetizer_next_fault/obj/Vric_packetizer_next_tb +verilator+seed+$(SEED) \
+	  > $(BUILD)/packetizer_next_fault/run.log 2>&1; then \
+	  echo "the packetizer bench missed a next-segment write in the open buffer"; exit 1; \
+	fi
+	grep -m 1 "is [0-9a-f]*, expected" $(BUILD)/packetizer_next_fault/run.log \
+	  || { tail -3 $(BUILD)/packetizer_next_fault/run.log; echo "the packetizer bench failed for another reason"; exit 1; }
