@@ -12,7 +12,10 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 include tools/tools.mk
 include tools/simulation.mk
 
-FLOW_COMMON := flow/config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+# FLOW_SETTINGS names a release's own settings, which every layout stage reads after the configuration
+# files; releases 1.0 to 1.5 have none.
+FLOW_SETTINGS ?=
+FLOW_COMMON := flow/config.tcl flow/open.tcl $(FLOW_SETTINGS) $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
 HASH_DIR := $(BUILD_DIR)/hash
 LOG_DIR := $(BUILD_DIR)/logs
 
@@ -333,7 +336,7 @@ handoff_steps = $(call layout_command,flow/handoff_views.tcl) \
 	&& for run in $(HANDOFF_TIMING); do \
 		HANDOFF_MODE=$${run%/*} HANDOFF_CORNER=$${run\#*/} $(handoff_check) flow/handoff_timing.tcl || exit 1; done
 handoff_check = BUILD_DIR=$(BUILD_DIR) MACRO_VIEWS=$(MACRO_VIEWS) openroad -no_init -exit
-.PHONY: handoff test-handoff-check
+.PHONY: handoff handoff-chain test-handoff-check
 
 $(eval $(call content_hash,handoff,$(HANDOFF_SCRIPTS) flow/report_clock_layers.tcl flow/config.tcl tools/tools.mk $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(HANDOFF_REPORTS)))
 $(HANDOFF_DIR)/SHA256SUMS: $(HASH_DIR)/handoff
@@ -362,7 +365,9 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-handoff: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff error-handoff
+# Release 1.6's views, and those of releases 1.0 to 1.5 from their chain of ECOs.
+handoff: fixes-handoff
+handoff-chain: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff error-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
 # report with one section emptied and another dropped, and a GDS without the label of one pin.
@@ -451,24 +456,21 @@ unit:
 	BUILD_DIR=$(abspath $(UNIT_DIR))/coder tests/unit/run_ric_coder.sh
 
 # continuous integration
-# Four lanes side by side: the sign-off command's bench, coverage and mutants checks and the ECO
-# configurations' checks in one, release 1.4's model tests, bench checks and failing versions in
-# another, the model and the unit tests in a third, and the flow through placement with its own checks
-# in the fourth. Each lane's steps run in order and stop the lane on a failure; each lane's output is
-# printed whole when it ends, and the last line counts the steps.
-CI_BENCH_STEPS := ci-signoff ci-eco
-CI_METAL_STEPS := ci-metal ci-error
-CI_UNIT_STEPS := ci-model ci-unit
-CI_FLOW_STEPS := ci-flow ci-equivalence ci-early ci-checks
-CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS) $(CI_METAL_STEPS)
-.PHONY: ci ci-lane-bench ci-lane-metal ci-lane-unit ci-lane-flow $(CI_STEPS)
+# Three lanes side by side for release 1.6: the sign-off command's lock, design, bench, coverage and
+# mutants checks in one, the models' and the unit tests in another, and the flow of the patched RTL
+# through placement with its own checks in the third. Each lane's steps run in order and stop the lane
+# on a failure; each lane's output is printed whole when it ends, and the last line counts the steps.
+# The lanes of releases 1.0 to 1.5 ran at 74045e5 and are left out.
+CI_BENCH_STEPS := ci-fixes-signoff
+CI_UNIT_STEPS := ci-model ci-unit ci-fixes-model fixes-unit
+CI_FLOW_STEPS := ci-fixes-flow ci-fixes-equivalence ci-fixes-early ci-fixes-checks
+CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
+.PHONY: ci ci-lane-bench ci-lane-unit ci-lane-flow $(CI_STEPS) ci-signoff ci-eco ci-metal ci-flow ci-equivalence ci-early ci-checks
 ci:
-	$(MAKE) -j4 --output-sync=recurse ci-lane-bench ci-lane-metal ci-lane-unit ci-lane-flow
+	$(MAKE) -j3 --output-sync=recurse ci-lane-bench ci-lane-unit ci-lane-flow
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 ci-lane-bench:
 	$(MAKE) $(CI_BENCH_STEPS)
-ci-lane-metal:
-	$(MAKE) $(CI_METAL_STEPS)
 ci-lane-unit:
 	$(MAKE) $(CI_UNIT_STEPS)
 ci-lane-flow:
@@ -533,6 +535,26 @@ check-sources: $(BUILD_DIR)/final.odb
 	@python3 flow/power_sources.py $(BUILD_DIR)/final.def signoff/ric.sources.toml --check
 
 # sign-off
+# Release 1.6 from synthesis to GDS, and release 1.0's synthesis, floorplan and grid, whose pins and
+# outline release 1.6 keeps, then the sign-off command on release 1.6 with the project's own checks
+# of its layout and patched RTL beside it. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_FLAGS go to the run of the sign-off command.
+.PHONY: signoff signoff-chain
+signoff: grid fixes-gds fixes-spare-report
+	@mkdir -p build/signoff
+	@rm -f $(FIXES_SIGNOFF_OUT).status
+	@( signoff run signoff/ric_fixes.toml --out $(FIXES_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(FIXES_SIGNOFF_OUT).log 2>&1; echo $$? > $(FIXES_SIGNOFF_OUT).status ) & run=$$!; \
+	status=0; \
+	for check in $(FIXES_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	wait $$run; \
+	cat $(FIXES_SIGNOFF_OUT).log; \
+	test "$$(cat $(FIXES_SIGNOFF_OUT).status)" = 0 || { echo "FAIL sign-off of $(FIXES_SIGNOFF_OUT)"; status=1; }; \
+	exit $$status
+
+# sign-off of the chain
 # Release 1.0 from synthesis to GDS, the ECO of release 1.1 on it, the power ECO of release 1.2 on
 # that, the spare ECO of release 1.3 on that, the metal ECO of release 1.4 on that and the all-layer
 # ECO of release 1.5 on that, then the sign-off command on the six configurations, three at a time,
@@ -541,7 +563,7 @@ check-sources: $(BUILD_DIR)/final.odb
 # the sign-off reports that they compare. Every
 # step runs, and the target fails if any of them failed. SIGNOFF_FLAGS go to every run of the
 # sign-off command, and the flags named after a configuration (METAL_SIGNOFF_FLAGS for ric_metal) to
-# its run alone.
+# its run alone. Releases 1.0 to 1.5 were signed off with this target at 74045e5.
 SIGNOFF_OUT := build/signoff/ric
 ECO_SIGNOFF_OUT := build/signoff/ric_eco
 POWER_SIGNOFF_OUT := build/signoff/ric_power
@@ -566,8 +588,7 @@ signoff_configurations = $(call signoff_item,ric_error,$(ERROR_SIGNOFF_OUT),$(ER
 	$(call signoff_item,ric_spare,$(SPARE_SIGNOFF_OUT),$(SPARE_SIGNOFF_FLAGS)) \
 	$(call signoff_item,ric_power,$(POWER_SIGNOFF_OUT),$(POWER_SIGNOFF_FLAGS)) \
 	$(call signoff_item,ric_eco,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_FLAGS)) $(call signoff_item,ric,$(SIGNOFF_OUT))
-.PHONY: signoff
-signoff: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report \
+signoff-chain: gds eco-gds power-gds spare-gds spare-report metal-tree metal-synth metal-gds metal-spare-report metal-mask-report \
 	error-tree error-synth error-gds error-spare-report error-mask-report
 	@mkdir -p build/signoff
 	@rm -f $(addsuffix .status,$(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(POWER_SIGNOFF_OUT) $(SPARE_SIGNOFF_OUT) $(METAL_SIGNOFF_OUT) \
@@ -793,7 +814,7 @@ eco-picture-routed: $(ECO_BUILD)/final.odb
 # clock spacing and finish stages follow unchanged, in the power ECO's own build folder.
 POWER_BUILD := build/ric_power
 POWER_START := $(ECO_BUILD)/final.odb
-POWER_COMMON := flow/config.tcl flow/power_config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+POWER_COMMON := flow/config.tcl flow/power_config.tcl flow/open.tcl $(FLOW_SETTINGS) $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
 power_layout = mkdir -p $(POWER_BUILD)/logs && POWER_START=$(POWER_START) $(call layout_command,$(1))
 .PHONY: power-list power-resize power-route power-final power-gds
 $(POWER_BUILD)/%.odb: private BUILD_DIR := $(POWER_BUILD)
@@ -937,7 +958,7 @@ power-picture-routed: $(POWER_BUILD)/final.odb
 # ECO's own build folder.
 SPARE_BUILD := build/ric_spare
 SPARE_START := $(POWER_BUILD)/final.odb
-SPARE_COMMON := flow/config.tcl flow/power_config.tcl flow/spare_config.tcl flow/open.tcl $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
+SPARE_COMMON := flow/config.tcl flow/power_config.tcl flow/spare_config.tcl flow/open.tcl $(FLOW_SETTINGS) $(LAYOUT_INPUTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
 spare_layout = mkdir -p $(SPARE_BUILD)/logs $(SPARE_BUILD)/reports && SPARE_START=$(SPARE_START) $(call layout_command,$(1))
 .PHONY: spare-plan spare-place spare-route spare-final spare-gds spare-report
 $(SPARE_BUILD)/%.odb: private BUILD_DIR := $(SPARE_BUILD)
@@ -1540,3 +1561,7 @@ ci-error:
 # release 1.5 as an all-layer ECO: the cone step on release 1.4's layout netlist, the ECO stages and
 # their checks, and the bad-input tests of the count and the stages
 include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk mk/error_spares.mk mk/error_mask.mk mk/error_fit.mk
+
+# release 1.6 as a new layout of the patched RTL, with release 1.2's power stages and release 1.3's
+# spare stages on it, and its checks
+include mk/fixes_layout.mk mk/fixes_checks.mk

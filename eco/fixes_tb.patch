@@ -380,7 +380,41 @@
      wait_pclk_edge(pclk_edges + 4 * status_period);
      apb_reads('{PACKETS, INT_STATUS}, values);
      set = irq_rises.size() > rises;
-@@ -2214,6 +2488,9 @@
+@@ -1995,7 +2269,7 @@
+     logic [31:0] writes[6];
+     logic [3:0] strobes[6];
+     int meets[14][5];
+-    int transfers, sets, steps, inner, multiple, shift, reset_at, set_phase;
++    int transfers, sets, steps, inner, multiple, shift, reset_at;
+     string what;
+     logic [31:0] data;
+     logic [31:0] values[$];
+@@ -2101,18 +2375,13 @@
+     foreach (meets[index]) if (!resets)
+       meet_until_hit(meets[index][0], meets[index][1], meets[index][2], meets[index][3], meets[index][4] == 1);
+ 
+-    // rst_n with a configuration transfer waiting, at each phase of the status handshake, then at the first
+-    // phase that let the core take the transfer first with SHIFT 1 and PACKETS 1 and 3 before
+-    set_phase = -1;
+-    for (int trial = 0; resets && trial < status_period + 2 && (trial < status_period || set_phase >= 0); trial++) begin
+-      count_packets(trial == status_period + 1 ? 3 : 1);
+-      core_reset_in_flight(trial < status_period ? 0 : 1, trial < status_period ? trial : set_phase, set);
+-      if (set && set_phase < 0) set_phase = trial;
+-      if (trial == status_period + 1 && !set)
+-        fail($sformatf("rst_n %0d edges after a capture did not let the core take the transfer first again",
+-                       set_phase));
++    // rst_n with a configuration transfer waiting, at each phase of the status handshake. The first status
++    // transfer after rst_n carries no change flag, so PACKETS falls to 0 without setting PACKET.
++    for (int trial = 0; resets && trial < status_period; trial++) begin
++      count_packets(1);
++      core_reset_in_flight(0, trial, set);
++      if (set) fail($sformatf("rst_n %0d edges after a capture, with a configuration transfer waiting, set PACKET", trial));
+     end
+-    if (resets && set_phase < 0) fail("no rst_n with a configuration transfer waiting set PACKET at SHIFT 0");
+ 
+     // presetn with a new count on its way
+     for (int trial = 0; resets && trial < 5; trial++) apb_reset_after_count(trial, trial == 3 ? -1 : 15);
+@@ -2214,6 +2483,9 @@
      packets_checked = 0;
      reference_active = 0;
      copy_blocked = 0;
@@ -390,7 +424,7 @@
      rst_high_cycles = 0;
      presetn_high_cycles = 0;
      pclk_edges = 0;
-@@ -2232,7 +2509,10 @@
+@@ -2232,7 +2504,10 @@
      case (test_name)
        "workload": test_workload();
        "images": test_images(seed % 2 == 1 ? 1 : 2);

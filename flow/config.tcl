@@ -4,7 +4,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set macro_views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "$build_dir/kit"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set sdc_file constraints/ric_flow.sdc
-set threads 8
+set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 set seed 7
 
 # kit
@@ -67,6 +67,12 @@ set scan_first_stages {*.stage *.stage$*}
 
 # placement
 set place_density 0.62
+# The share of cell area that one percent of power is worth to placement and repairs, in percent; at
+# 0 they weigh area and timing alone.
+set place_power_worth 0.0
+# A box {x1 y1 x2 y2} in um into which global placement puts every register of the APB clock, and
+# no other cell; empty for none.
+set apb_region {}
 
 # gate cloning
 set clone_limit 32
@@ -135,6 +141,12 @@ set clock_slew_limit 0.5
 # Wires of upper clock nets below met3 or under double width pass as pin access within this reach
 # of a pin, about two rows.
 set clock_stub_reach 5.0
+# The clock spacing stage may shift the cells beside a cell that it moves by this much along their
+# rows; at 0 it locks every other cell.
+set eco_room_reach 0.0
+# Given a reach, the stage also acts on the report's wires off met3 and met4 or under double width,
+# and on spacing faults with no cell to move: it routes the clock net again with the nets beside it.
+set eco_reroute_reach 0.0
 
 # global route
 # met1 carries the rails and most pin access, and met2 the ways down to it, so they keep the

@@ -16,8 +16,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Runs the clock layer report on the current routes and returns its spacing faults, {net other x y}
-# each in database units. A report that does not reach its spacing summary stops the stage.
+# Runs the clock layer report on the current routes and returns its spacing faults, {net other x y
+# layer} each in database units. A report that does not reach its spacing summary stops the stage.
+# With a reroute reach, its faults of wires off met3 and met4 or under double width beyond the stub
+# reach go to wire_faults, {net layer x y} each.
 proc spacing_faults {round} {
     set def_file $::build_dir/eco_check.def
     write_def $def_file
@@ -29,10 +31,104 @@ proc spacing_faults {round} {
         error "the clock layer report ended without its spacing summary, see $log"
     }
     set faults {}
-    foreach {- net other x y} [regexp -all -inline -line {^FAIL (\S+): met[34] spacing [0-9.]+ um to (\S+) at \(([0-9.]+), ([0-9.]+)\)$} $text] {
-        lappend faults [list $net $other [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+    foreach {- net layer other x y} [regexp -all -inline -line {^FAIL (\S+): (met[34]) spacing [0-9.]+ um to (\S+) at \(([0-9.]+), ([0-9.]+)\)$} $text] {
+        lappend faults [list $net $other [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}] $layer]
+    }
+    set ::wire_faults {}
+    if {$::eco_reroute_reach > 0} {
+        foreach {- net layer x y} [regexp -all -inline -line {^FAIL (\S+): (met\d) wire [0-9.]+ um wide, [0-9.]+ um long at \(([0-9.]+), ([0-9.]+)\), reaching [0-9.]+ um beyond a pin$} $text] {
+            lappend ::wire_faults [list $net $layer [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+        }
     }
     return $faults
+}
+
+# Shifts the cells of the row that a mover's new place overlaps along the row, away from its middle,
+# each by just enough, and returns {name {inst location}} of each shifted cell at its old place. It
+# returns nothing and shifts nothing where a cell to shift was not merely placed before the stage
+# locked it, drives a clock net, is a tie cell, is held by a don't-touch flag or would leave the
+# room reach.
+proc make_room {mover x y} {
+    set reach [expr {round($::eco_room_reach * $::dbu)}]
+    set left $x
+    set right [expr {$x + [[$mover getMaster] getWidth]}]
+    set middle [expr {($left + $right) / 2}]
+    set before {}
+    set after {}
+    foreach inst [$::block getInsts] {
+        if {$inst eq $mover || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= $y + $::row_height || [$box yMax] <= $y} continue
+        if {[$box xMax] <= $left - $reach || [$box xMin] >= $right + $reach} continue
+        if {([$box xMin] + [$box xMax]) / 2 < $middle} {
+            lappend before [list [$box xMin] [$box xMax] $inst]
+        } else {
+            lappend after [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    set shifts {}
+    set edge $left
+    foreach cell [lsort -integer -decreasing -index 1 $before] {
+        lassign $cell x1 x2 inst
+        if {$x2 <= $edge} break
+        set edge [expr {$x1 - ($x2 - $edge)}]
+        lappend shifts $inst $edge
+    }
+    if {$edge < $left - $reach} {
+        return {}
+    }
+    set edge $right
+    foreach cell [lsort -integer -index 0 $after] {
+        lassign $cell x1 x2 inst
+        if {$x1 >= $edge} break
+        lappend shifts $inst $edge
+        set edge [expr {$edge + $x2 - $x1}]
+    }
+    if {$edge > $right + $reach} {
+        return {}
+    }
+    set shifted {}
+    foreach {inst new_x} $shifts {
+        set master [$inst getMaster]
+        if {[dict get $::statuses [$inst getName]] ne "PLACED" || [$inst isDoNotTouch] || [$master isBlock]
+            || [string match *__conb_* [$master getName]]} {
+            return {}
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                return {}
+            }
+        }
+    }
+    foreach {inst new_x} $shifts {
+        dict set shifted [$inst getName] [list $inst [$inst getLocation]]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $new_x [lindex [$inst getLocation] 1]
+    }
+    return $shifted
+}
+
+# Returns the names of the nets other than supply and clock nets with a wire on the layer within the
+# reroute reach of a point.
+proc nets_near {layer x y} {
+    set reach [expr {round($::eco_reroute_reach * $::dbu)}]
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        set box [[$net getWire] getBBox]
+        if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+        set shapes [odb::new_dbWireShapeItr]
+        set shape [odb::new_dbShape]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+            if {[$shape xMax] >= $x - $reach && [$shape xMin] <= $x + $reach && [$shape yMax] >= $y - $reach && [$shape yMin] <= $y + $reach} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return $names
 }
 
 # Returns the cells with a pin of the net within the stub reach of a point, {inst distance} each.
@@ -64,24 +160,30 @@ set stuck {}
 set faults [spacing_faults 0]
 set first_count [llength $faults]
 puts "eco round 0: [llength $faults] spacing faults"
-for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
+for {set round 1} {$round <= $eco_rounds && [llength $faults] + [llength $wire_faults]} {incr round} {
     set movers {}
+    set reroutes $wire_faults
     foreach fault $faults {
-        lassign $fault name other x y
+        lassign $fault name other x y layer
         set cells [near_cells [$block findNet $name] $x $y]
         set other_net [$block findNet $other]
         if {$other_net ne "NULL" && [$other_net getSigType] eq "CLOCK"} {
             lappend cells {*}[near_cells $other_net $x $y]
         }
+        set mover ""
         foreach cell [lsort -real -index 1 $cells] {
             set inst [lindex $cell 0]
             if {![dict exists $stuck [$inst getName]]} {
+                set mover $inst
                 dict set movers [$inst getName] $inst
                 break
             }
         }
+        if {$mover eq "" && $eco_reroute_reach > 0} {
+            lappend reroutes [list $name $layer $x $y]
+        }
     }
-    if {![dict size $movers]} break
+    if {![dict size $movers] && ![llength $reroutes]} break
 
     global_route -start_incremental
     set statuses {}
@@ -92,6 +194,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
         }
     }
     set touched {}
+    set room {}
     dict for {name inst} $movers {
         if {![dict exists $origins $name]} {
             dict set origins $name [$inst getLocation]
@@ -102,6 +205,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
         lassign [lindex $offsets [expr {$try % [llength $offsets]}]] sites rows
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $sites * $site_width}] [expr {$y + $rows * $row_height}]
+        if {$eco_room_reach > 0} {
+            set room [dict merge $room [make_room $inst {*}[$inst getLocation]]]
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                 dict set touched [[$iterm getNet] getName] [$iterm getNet]
@@ -123,6 +229,27 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
         lassign [$inst getLocation] new_x new_y
         puts [format "eco round %d: %s moved %+.2f %+.2f um" $round $name [expr {($new_x - $x) / double($dbu)}] [expr {($new_y - $y) / double($dbu)}]]
     }
+    dict for {name cell} $room {
+        lassign $cell inst location
+        if {[$inst getLocation] eq $location} continue
+        if {![dict exists $origins $name]} {
+            dict set origins $name $location
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+        lassign $location x y
+        lassign [$inst getLocation] new_x new_y
+        puts [format "eco round %d: %s made room, %+.2f %+.2f um" $round $name [expr {($new_x - $x) / double($dbu)}] [expr {($new_y - $y) / double($dbu)}]]
+    }
+    foreach place $reroutes {
+        lassign $place name layer x y
+        foreach other [concat [list $name] [nets_near $layer $x $y]] {
+            dict set touched $other [$block findNet $other]
+        }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -133,9 +260,15 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults]} {incr round} {
 
     set faults [spacing_faults $round]
     puts "eco round $round: [dict size $movers] cells moved, [dict size $touched] nets routed again, [llength $faults] spacing faults"
+    if {$eco_reroute_reach > 0} {
+        puts "eco round $round: [llength $reroutes] places routed again, [llength $wire_faults] wire faults"
+    }
 }
 if {[llength $faults]} {
     error "[llength $faults] clock spacing faults left after [expr {$round - 1}] rounds"
+}
+if {[llength $wire_faults]} {
+    error "[llength $wire_faults] clock wire faults left after [expr {$round - 1}] rounds"
 }
 file delete $build_dir/eco_check.def
 

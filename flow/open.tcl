@@ -1,3 +1,8 @@
+# A release's own settings, which the make run names, take the place of the configuration values.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 set_thread_count $threads
 
 # Runs a hook of the layout tool, where the tool has one by that name.

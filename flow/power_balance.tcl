@@ -69,10 +69,32 @@ set report [open $reports/power_balance.rpt w]
 set pads {}
 set cleared 0
 set touched {}
+set leaf_places {}
+set pad_width [[[ord::get_db] findMaster $pad_buffer] getWidth]
+
+# Returns 1 where the sites of a pad's width right of a cell, in its row, hold no cell.
+proc room_right {inst width} {
+    set box [$inst getBBox]
+    foreach other [$::block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] + $width && [$other_box xMax] > [$box xMax]
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
 foreach leaf $leaves {
     lassign $leaf iterm time
     if {$target - $time <= $pad_least} continue
     set box [$iterm getBBox]
+    if {$pad_in_leaf_place && [[[$iterm getInst] getMaster] isBlock]} {
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set box [$other getBBox]
+            }
+        }
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set reach [expr {round($room_reach * $dbu)}]
@@ -93,7 +115,21 @@ foreach leaf $leaves {
     [$pad findITerm X] connect $net
     $iterm disconnect
     $iterm connect $net
-    $pad setLocation $x $y
+    set leaf [$iterm getInst]
+    if {$pad_in_leaf_place && ![[$leaf getMaster] isBlock] && [room_right $leaf $pad_width]} {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set leaf_box [$leaf getBBox]
+        $pad setOrient [$leaf getOrient]
+        if {2 * $x < [$leaf_box xMin] + [$leaf_box xMax]} {
+            $pad setLocation $leaf_x $leaf_y
+            $leaf setLocation [expr {$leaf_x + $pad_width}] $leaf_y
+        } else {
+            $pad setLocation [$leaf_box xMax] $leaf_y
+        }
+        dict set leaf_places [$leaf getName] [list $leaf $pad [list $leaf_x $leaf_y]]
+    } else {
+        $pad setLocation $x $y
+    }
     $pad setPlacementStatus PLACED
     lappend pads $pad
     dict set touched [$feed getName] $feed
@@ -101,10 +137,12 @@ foreach leaf $leaves {
     puts $report [format "pad %s before %s, %.3f ns early" $name [pin_name $iterm] [expr {$target - $time}]]
 }
 
-# The pads are legalized with every other cell locked, and take the clock rule on their nets.
+# The pads are legalized with every other cell locked, and take the clock rule on their nets. A pad
+# in its leaf's place, and the leaf beside it, stay where they are.
 set statuses {}
+set held_pads [lmap entry [dict values $leaf_places] { lindex $entry 1 }]
 foreach inst [$block getInsts] {
-    if {$inst in $pads} continue
+    if {$inst in $pads && $inst ni $held_pads} continue
     if {[$inst isPlaced] && ![$inst isFixed]} {
         dict set statuses [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
@@ -119,6 +157,17 @@ dict for {name status} $statuses {
 foreach pad $pads {
     set_dont_touch [get_cells [$pad getName]]
 }
+dict for {name entry} $leaf_places {
+    lassign $entry leaf pad location
+    foreach leaf_iterm [$leaf getITerms] {
+        if {[$leaf_iterm getNet] ne "NULL" && ![[$leaf_iterm getNet] isSpecial]} {
+            dict set touched [[$leaf_iterm getNet] getName] [$leaf_iterm getNet]
+        }
+    }
+    puts $report [format "leaf %s moved %+.2f %+.2f um for %s" $name \
+        [expr {([lindex [$leaf getLocation] 0] - [lindex $location 0]) / double($dbu)}] \
+        [expr {([lindex [$leaf getLocation] 1] - [lindex $location 1]) / double($dbu)}] [$pad getName]]
+}
 set upper_clock_nets [lmap pad $pads { [[$pad findITerm X] getNet] getName }]
 foreach name $upper_clock_nets {
     assign_ndr -ndr clock_double -net $name
@@ -131,7 +180,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-check_places $start_places [lmap pad $pads { $pad getName }]
+check_places $start_places [concat [lmap pad $pads { $pad getName }] [dict keys $leaf_places]]
 global_route -end_incremental
 detailed_route -output_drc $reports/power_balance_drc.rpt -or_seed $seed -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 0
 

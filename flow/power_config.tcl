@@ -17,6 +17,16 @@ set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_
 set slew_typical_limit 0.135
 set slew_slow_limit 0.45
 
+# Where this is 1, a pad stands against the side of its leaf that has the leaf's input, in the
+# leaf's place with the leaf shifted along its row by the pad's width where that side is the left,
+# provided that the sites right of the leaf are free; and a pad before a macro's clock pin stands
+# beside the driver of that pin's net. At 0, and where the sites are taken, a pad is legalized
+# beside the input that it feeds.
+set pad_in_leaf_place 0
+
+# cells that the hold stage's repair leaves out, beside the flow's own
+set hold_dont_use {}
+
 # The trunk and the balancing pads keep their sizes.
 set trunk_pattern {^clk_(root|trunk_\d+)$}
 set pad_pattern {^clk_pad_\d+$}

@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 global_route -start_incremental
+if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
 set buffers {}
 foreach inst [$block getInsts] {

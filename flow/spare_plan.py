@@ -241,6 +241,8 @@ def overlapping(level, lo, hi):
 clusters = []
 
 
+# Windows may overlap, and a decap or fill cell that an earlier cluster clears is cleared by that
+# cluster alone.
 def place_cluster(region, cx, cy, needed, count):
     (distance, level, first, width, places, score), nearest = find_window(cx, cy, needed)
     places = fewest_decap(level, first, width, places)
@@ -251,7 +253,8 @@ def place_cluster(region, cx, cy, needed, count):
         blocked[row][lo:hi] = b"\x01" * (hi - lo)
         prefix[row] = list(accumulate(blocked[row], initial=0))
         for f0, f1, name, master_name in overlapping(row, lo, hi):
-            cleared[name] = master_name
+            if not any(name in other["cleared"] for other in clusters):
+                cleared[name] = master_name
     xs = [x_origin + site * site_width for role, master, row, site, sites in places]
     xe = [x_origin + (site + sites) * site_width for role, master, row, site, sites in places]
     ys = [levels[row] for role, master, row, site, sites in places]

@@ -8,8 +8,10 @@ CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$ROOT" || exit 1
 mkdir -p "$FOLDER"
 
-RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-BENCH_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
+# GATE_DESIGN names another design file, whose RTL and bench the runs then take
+DESIGN=${GATE_DESIGN:-design.json}
+RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN") || exit 1
+BENCH_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN") || exit 1
 RTL=""
 for file in $RTL_FILES; do
   RTL="$RTL $SOURCE/$file"
