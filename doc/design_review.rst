@@ -299,3 +299,58 @@ The revised plan of release 1.5 (the bus error interrupt as an all-layer ECO on 
      - medium
      - Release 1.5's copies and nets take the prefix ``err_``, and the patch stage stops on any name already in the database.
      - ``make test-error-patch-name`` plants a cell under the first copy's name and sees the patch stage stop; the cone step with release 1.1's prefix stops on eco__34184_, which the layout holds
+
+Release 1.6
+-----------
+
+Three faults of release 1.5's RTL were shown by simulation with failing cases (R34 to R36), and the mends changed the packer's architecture. The revised plan (specification, Release 1.6, and the sections that it names) was then read against the requirements alone, and the reading gave R37 to R41. It gave no high or medium finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - CTRL.ENABLE 0 reaches the core as firing F's first beat enters the skid buffer. dsp_ready judged ENABLE 1 at the boundary, the input stage started F one edge later and made it a restart, and F was coded, so the transfer was applied half at F and half at F+1.
+     - high
+     - A firing starts only while config_enable is 1, and the enable, interval and restart of a transfer are judged at that edge. Beats already taken wait in the skid buffer.
+     - bench run ``restart``, which sweeps the write across the boundary at both beat rates (release 1.5 fails after writes 76 to 96 ns and 40 to 96 ns before the first beat)
+   * - R35
+     - Escapes whose bypass bits keep the coder emitting one bits in runs of 130 to 265 bits that end in carries, at full rate: the packer stopped taking entries while it wrote each released run a byte a cycle, and a firing took 1,108 to 1,112 cycles with four lanes.
+     - high
+     - Bytes are written at their place at once, 0xFF tentatively, a carry clears the run from a stack of four, and the next segment starts while the last one's words are written (specification, Byte packer).
+     - bench run ``workload`` (34 such firings, at most 1,026 cycles a firing with 16 cycles of variation; release 1.5: 1,126.6); the packer's assertion on waits for room; unit bench ``packer-stress`` and its bad inputs
+   * - R36
+     - A pulse of rst_n shorter than a clk cycle cuts a status transfer that the pclk side has sampled. The core reloaded the held bus after two clk cycles, at the edge at which the pclk side captured it, and PACKETS read a mix of the old and new counts.
+     - medium
+     - The core holds status_start low for 96 clk cycles after its reset synchronizer releases, three periods of the slowest pclk. With the hold, the pclk side's configuration transfer after presetn reaches the core before its first status transfer, whose flags would then compare the cleared counts with an unknown bus (sign-off's gate simulation set INT_STATUS.FRAMING after power-up). The first status transfer after a core reset therefore carries no change flag.
+     - gate simulation of bench run ``registers`` from random starts; bench run ``int_rate_resets`` (no rst_n with a transfer waiting sets PACKET); unit bench ``cdc`` at pclk 25, 100 and 400 ns (release 1.5: captures 0.44 ns after a change); ``cdc-fault`` shows the configuration direction's measure failing on a bus with a reset
+   * - R37
+     - The hold was sized from the capture of the cut transfer alone. The core must also see that capture's acknowledge, three clk cycles later, before it may start.
+     - low
+     - The requirement is written as two pclk periods plus three clk cycles, 838 ns at 400 ns, which 96 cycles (1.2 us) exceeds.
+     - unit bench ``cdc`` at pclk 400 ns (closest capture 801 ns after a change)
+   * - R38
+     - A long firing's extra beats are discarded while a transfer with ENABLE 0 arrives. The interface ended a firing at its last beat, the specification after its last discarded beat, so a bench could not tell whether those beats are taken.
+     - low
+     - A firing is in progress until its last beat is taken, which for a long firing is the discarded beat with dsp_last.
+     - the interface's DSP stream section; not simulated with ENABLE 0 in a long firing
+   * - R39
+     - A transfer that the core takes at the very edge at which a firing starts had no stated outcome.
+     - low
+     - A row of Requests that meet: the firing starts with the values held before that edge.
+     - bench run ``restart`` sweeps write times across that edge
+   * - R40
+     - The stack-depth argument gave 197 words for a fifth clear and 128 for a segment; with whole cycles it is 198, and a segment holds at most 117 words. The segment-end wait was given as about 90 words and 170 cycles, where 20 of 32 writes give 81 words and 186 cycles.
+     - low
+     - The figures are corrected; the conclusions hold.
+     - the specification's Byte packer section; unit bench ``packer-stress`` (deepest stack four, waits only after short segments)
+   * - R41
+     - A carry with no whole word between the held word and the word being assembled would push an empty clear, and the depth argument assumes that every clear holds a word.
+     - low
+     - No clear is pushed then.
+     - unit bench ``packer-stress`` with carries after short runs

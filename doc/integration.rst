@@ -107,6 +107,19 @@ The register file has a second spare cluster, 69, centred at (292.10, 59.84) um,
 
 ``make error-handoff`` writes release 1.5's views into ``build/ric_error/handoff/`` beside those of releases 1.0 to 1.4, and reads them back with the same checks. It also fails unless the abstract ric.lef equals release 1.4's. The figures of release 1.5 are in the run record Release 1.5 ECO.
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of release 1.5's RTL. Registers, ID (0x52494304), ports, pins and the outline are release 1.5's, so software cannot tell the two releases apart by ID. What changes at the ports:
+
+- A write of CTRL.ENABLE 0 applies whole to the first firing that the input stage starts after the core holds it. Up to two beats of that firing can already be in the skid buffer, and they wait there until ENABLE is 1 (interface, DSP stream).
+- A lane codes a firing in at most 1,026 cycles (834 with five lanes) on every input, whenever the packetizer grants its writes, also on escapes with long carried runs.
+- After rst_n the first status transfer starts 96 clk cycles after the core reset synchronizer releases, and the configuration copy is applied at most 102 clk plus 5 pclk cycles after rst_n is released (1.4 us at the nominal clocks, against about 0.26 us before). PACKETS and FRAMING keep their values from before the reset until that transfer. pclk may run at any period from 25 to 400 ns (interface, Ports and Reset and start-up).
+
+Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 (specification, Release 1.6), so every mask changes. Sign-off holds its pins, pin order and outline to release 1.0's floorplan, which releases 1.1 to 1.5 kept, so the abstract's pins and outline are those of earlier releases. The netlists, parasitics, Liberty and timing views, scan chains and spare clusters are new. Test patterns and spare change lists of earlier releases do not apply. The SDC files are unchanged.
+
+``make handoff`` writes release 1.6's views into ``build/ric_fixes/spare/handoff/`` with the spare report, and reads them back with the checks described below. The figures of release 1.6 are in the run record Release 1.6.
+
 Views
 -----
 

@@ -80,7 +80,7 @@ Ports
      - 1
      -
      - south
-     - APB clock, 40 MHz
+     - APB clock, 40 MHz nominal, any period from 25 ns to 400 ns (2.5 to 40 MHz)
    * - presetn
      - in
      - 1
@@ -131,7 +131,7 @@ DSP stream
 
 A beat is taken on each rising clk edge at which dsp_valid and dsp_ready are both high. dsp_ready comes from a register. dsp_data, dsp_valid and dsp_last go straight into a two-entry skid buffer, so dsp_ready may fall one cycle after the buffer fills and a beat offered in that cycle is still taken. dsp_valid may be raised or dropped in any cycle, and dsp_data and dsp_last are read only in a cycle in which a beat is taken.
 
-dsp_ready is low while rst_n is asserted, until the configuration has been copied after rst_n is released, while CTRL.ENABLE is 0 at a firing boundary, and whenever the lanes or packet buffers are full. The input stage accepts at most one beat every eight cycles on average, so at the nominal rate of one beat every 20 cycles dsp_ready is high whenever the block is not stalled by the MAC.
+dsp_ready is low while rst_n is asserted, until the configuration has been copied after rst_n is released, while CTRL.ENABLE is 0 and no firing is in progress, and whenever the lanes or packet buffers are full. A firing is in progress from the cycle in which the input stage starts it until its last beat is taken, which for a firing longer than 64 beats is the discarded beat with dsp_last. The input stage starts a firing when the firing's first beat is at the head of the skid buffer and CTRL.ENABLE is 1, and a configuration transfer applies to the first firing that it starts after the core holds the transfer. Up to two beats of the next firing can already be in the skid buffer when a transfer with CTRL.ENABLE 0 arrives. They wait there and are coded once ENABLE is 1. The input stage accepts at most one beat every eight cycles on average, so at the nominal rate of one beat every 20 cycles dsp_ready is high whenever the block is not stalled by the MAC.
 
 MAC stream
 ----------
@@ -269,9 +269,13 @@ Requests that meet
    * - APB write to INT_STATUS in the cycle that a status transfer sets a bit
      - the set wins: the bit stays 1
    * - Configuration transfer arriving in the middle of a firing
-     - applied at the next firing boundary; the current firing is coded with the old configuration
+     - applied to the next firing that the input stage starts, as a whole; the current firing is coded with the old configuration. With CTRL.ENABLE 0 the next firing waits, with up to two of its beats in the skid buffer
+   * - Configuration transfer arriving as the first beat of a firing is taken
+     - the firing has not started, so the transfer applies to it. With CTRL.ENABLE 0 it waits in the skid buffer, and once ENABLE is written to 1 it is coded as a restart firing
+   * - Configuration transfer that the core takes at the edge at which the input stage starts a firing
+     - the firing starts with the values held before that edge, and the transfer applies to the next firing
    * - rst_n while a configuration transfer is in flight
-     - the transfer completes or is dropped; the copy after release brings the current values. If the core takes the waiting transfer before its first status transfer, that status transfer brings PACKETS = 0 with its flag set, and FRAMING = 0 with its flag set if the framing count before the reset was not 0. INT_STATUS.PACKET is then set once if the packet count before the reset had a bit at or above SHIFT, INT_STATUS.FRAMING is set if the framing count was not 0, and PACKETS and FRAMING read 0
+     - the transfer completes or is dropped; the copy after release brings the current values. The first status transfer after rst_n brings PACKETS = 0 and FRAMING = 0 with their flags low, so it sets no INT_STATUS bit
    * - Write to INT_RATE that completes at the capture edge of a status transfer
      - the transfer is judged with the SHIFT held before the write; the written SHIFT applies from the next transfer
    * - Write of one to INT_STATUS.PACKET that completes at the capture edge of a status transfer or at the edge after it
@@ -281,7 +285,7 @@ Requests that meet
    * - A status transfer that brings more than one packet
      - PACKET is set once if any multiple of 2^SHIFT lies in the step from the old PACKETS to the new one, and PACKETS reads the new count
    * - rst_n alone while packets flow
-     - the core clears its counters; the status transfers until the configuration copy has been applied carry no flag, so PACKETS falls to 0 without setting PACKET (but see the row for a transfer in flight above); SHIFT and INT_STATUS keep their values
+     - the core clears its counters; the status transfers until the configuration copy has been applied carry no flag, so PACKETS falls to 0 without setting PACKET; SHIFT and INT_STATUS keep their values
    * - presetn alone while packets flow
      - SHIFT, INT_STATUS, INT_ENABLE and PACKETS return to 0; transfers with their flag low may come first and bring the core's count without a set; the first transfer with its flag set sets PACKET by the rule on the step from the count held then, with SHIFT at 0 unless INT_RATE has been written since
    * - presetn while a configuration transfer is in flight
@@ -318,6 +322,6 @@ Requests that meet
 Reset and start-up
 ------------------
 
-After rst_n is released the core asks the pclk side for its configuration. dsp_ready and mac_valid stay low until the copy has been applied. The first word on the MAC stream is then the end marker 0x5249FFFF, whatever CTRL.ENABLE the copy brings, and the first packet is a restart packet with firing sequence number 0. If presetn is held while rst_n is released, the copy is sent once presetn has been released.
+After rst_n is released the core asks the pclk side for its configuration. It asks 96 clk cycles after its reset synchronizer has released, so that a status transfer cut by the reset has ended on the pclk side, and the copy is applied at most 102 clk cycles plus 5 pclk cycles after rst_n is released (1.4 us at the nominal clocks). dsp_ready and mac_valid stay low until the copy has been applied. The first word on the MAC stream is then the end marker 0x5249FFFF, whatever CTRL.ENABLE the copy brings, and the first packet is a restart packet with firing sequence number 0. If presetn is held while rst_n is released, the copy is sent once presetn has been released.
 
 In the first cycle after rst_n is released, dsp_ready is low and a beat offered is not taken. pready comes from a register reset by the synchronized presetn. It rises at the third rising edge of pclk after presetn is released, counting from the first edge that follows the release by the recovery time of the synchronizer, so the first APB access completes at the earliest at the fourth. An access to INT_RATE in the first pclk cycle after presetn is released completes like any other access once pready is high, and a write to it in the first clk cycle after rst_n is released is taken, since pclk registers are not reset by rst_n.

@@ -250,7 +250,9 @@ The predictor takes one sample with its neighborhood and produces, three cycles 
 
 The binarizer hands the coder one descriptor per sample: the context, the number of context bins, whether the sample is an escape, and the bypass bins. It also shows the coder the context of the sample behind the one offered, for the read ahead.
 
-The coder spends one cycle on each context bin and one on each bypass group, and takes the next sample's first bin in the cycle after the previous sample's last. The worst sample is twelve context bins and four bypass groups, 16 cycles, so a lane codes 5 MS/s and four lanes 20 MS/s at worst against the 16 MS/s that arrive. A firing takes at most 1,024 of the 1,280 cycles of its period.
+The coder spends one cycle on each context bin and one on each bypass group, and takes the next sample's first bin in the cycle after the previous sample's last. The worst sample is twelve context bins and four bypass groups, 16 cycles, so a lane codes 5 MS/s and four lanes 20 MS/s at worst against the 16 MS/s that arrive. At the end of a segment the coder spends two cycles on its flush (FLUSH_HIGH and FLUSH_LOW) and takes the next segment's first sample in the second. With four lanes a lane codes at most 64 samples a firing, so a firing takes at most 64 x 16 + 2 = 1,026 of the 1,280 cycles of its period, and with five lanes 52 x 16 + 2 = 834.
+
+These figures hold whenever the packer takes the coder's output at once. The packer holds the coder only when the packetizer refuses a write, or after a segment coded in fewer than 186 cycles, whose end can wait for the close of the segment before it (Byte packer). A segment's clears are written within 186 cycles of its end, so the short segment and its wait take less than 1,026 cycles together. The predictor and binarizer keep the coder fed, since their FIFOs take a sample a cycle. A lane is therefore slowed below 16 cycles a sample only by the packetizer: by its round-robin arbiter when every lane writes at once, or by a buffer that the MAC has not taken. The workload run of the testbench codes 34 firings of escapes whose bypass bits keep each coder emitting one bits above its window, in runs of 132 to 250 bits that end in carries, at full beat rate with the MAC always ready, and measures 1,026.0 cycles a firing.
 
 State memory access
 ~~~~~~~~~~~~~~~~~~~
@@ -277,7 +279,13 @@ The state of the next bin is known a cycle early: it is next_mps or next_lps of 
 Byte packer
 ~~~~~~~~~~~
 
-The packer takes per cycle a carry and up to six new bits (or four bypass bits). It assembles bytes, holds the pending byte and the count of 0xFF bytes, and writes words into a FIFO of four words ahead of the lanes' round-robin write arbiter. When a carry resolves a long run, the run is written out at one byte per cycle. The packer stalls the coder with a registered ready and has room for the two outputs already in flight, so no byte is lost when a run of 0xFF bytes longer than the FIFO is released.
+The packer takes from a queue of three entries a carry and up to six new bits (or four bypass bits) per cycle. It stalls the coder with a registered ready, and the queue has room for the two entries already in flight when ready falls.
+
+Each completed byte is placed at once at its final place in the word being assembled, with the 0xFF bytes behind the pending byte among them. While the pending byte is unsettled, its word is kept in a held word with its index once it is complete, and every later word, all 0xFF, is written at once. A byte other than 0xFF releases the pending byte, and the held word is written as it is. A carry adds one to the pending byte and clears every byte behind it: the held word is written with the sum and zeros, the word being assembled is cleared in place, and the words between the two, already written as 0xFF, are written again as zero words by a clear (first and last index). Words wait in a queue of two, each with its index and segment, and go out before the clears, so a word written as 0xFF leaves before the clear that overwrites it. Clears wait in a stack of four and the newest is served first, one zero word a granted write.
+
+At the end of a segment the pending byte settles as it is and the last bits are padded. The held word and the last word follow in the next two cycles, while the packer already takes the next segment's entries. The segment is closed when none of its words or clears is left, with its length in close_words. The next segment's words go out meanwhile with write_next set. A segment's end waits only while the segment before it is still not closed.
+
+The packer pops an entry in every cycle in which one waits, unless the word queue or the clear stack is full or a segment end waits for a close. With every write granted, the word queue never holds more than one word, because a word needs at least four entries of bits. A clear of K words follows a run of at least 4K bytes, that is at least 32K - 6 bits since the last settlement, which take D >= (32K - 6)/6 cycles, and the words and clears of that time need at most 12/32 of its writes. A clear then waits under an older one only if that one still holds more than K + (20D - 62)/32 words, two fewer across the one segment end that such a chain can hold. A carry with no whole word between the held word and the word being assembled pushes no clear. Four waiting clears need at least 46, 11, 3 and 1 words, and a fifth would need one of 198 words, more than a segment holds (117), so the stack of four never fills. A segment end can leave clears of up to 115 words, which take at most 32 x 115 / 20 + 2 = 186 cycles at 20 of every 32 writes. A segment takes at least 64 x 2 + 2 = 130 cycles, so a segment end waits for the close of the one before only if that one left more than 130 x 20 / 32 = 81 words of clears and the new segment was coded in fewer than 186 cycles, far inside its 1,026. An assertion in the packer holds that it never waits for room unless a write was refused since the lane last had nothing to write.
 
 Packetizer
 ----------
@@ -289,7 +297,7 @@ The packet counter counts a packet when its CRC word enters the queue, and it al
 Configuration and status crossing
 ---------------------------------
 
-ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. The input stage applies them at its next firing boundary, which is the beat after dsp_last (or after the last discarded beat of a long firing). The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, so the counters cleared by rst_n raise no interrupt, with one exception. If a configuration transfer is in flight when rst_n is asserted, the core can take it before its first status transfer, which then compares the cleared counts with the held bus of the old one. It carries the packet flag, and the framing flag if the framing count before the reset was not 0. PACKET is then set once, FRAMING is set if that count was not 0, and PACKETS and FRAMING read 0 (interface, Requests that meet).
+ric_cdc writes config_enable and config_interval as soon as a transfer arrives, and pulses config_apply. A transfer applies to the first firing that the input stage starts after the core holds it. The input stage starts a firing when the firing's first beat is at the head of the skid buffer, the previous firing has ended (after its dsp_last, its padding or its last discarded beat) and config_enable is 1, and it judges the enable, the interval and the restart that the transfer causes at that one edge. Up to two beats of the next firing can already be in the skid buffer when a transfer with CTRL.ENABLE 0 arrives, because dsp_ready is registered. They wait there and are coded once ENABLE is 1. The core asks for a copy in every status transfer until it holds a configuration, and the pclk side drops a copy request that arrives while a transfer is waiting or in flight, so a reset of both domains gives exactly one transfer. Status transfers run back to back. Each carries the packet and framing counters and a flag for each that changed since the last transfer, and the flags set the interrupt bits. The flags stay low until the core holds a configuration, and in the first status transfer after a core reset, so the counters cleared by rst_n raise no interrupt. The core can take a configuration transfer that was in flight when rst_n was asserted before its first status transfer, and that transfer then brings PACKETS and FRAMING as 0 with both flags low.
 
 Each synchronizer has two stages, so a level that changes at an edge of one clock is acted on at the third edge of the other clock after the change, at most three of its cycles later. A write completes at pclk edge W, config_launch is high after W, the wait flag is set at W+1, and if the handshake is idle the request rises with the held bus at W+2. The core captures the bus at the third clk edge after that, at most 2 pclk plus 3 clk cycles after W. The pclk side sees the acknowledge and clears write_flight, which ends CONFIG_PENDING, at the third pclk edge after the capture, at most 5 pclk plus 3 clk cycles after W. The four phases of a transfer take more than 4 pclk plus 4 clk cycles and at most 6 pclk plus 6 clk cycles from one request to the next. A transfer that started at W or earlier carries the old values, and the write is carried by the next one, so the core holds its values within 6 pclk plus 9 clk cycles. A waiting transfer that starts at W+1 already carries the written values, but the launch of the write sets the wait flag again and one more transfer follows, so CONFIG_PENDING falls within 10 pclk plus 9 clk cycles. A change of the core's counters is put on the held bus by the next status transfer, at most 6 pclk plus 6 clk cycles later, and captured into PACKETS and FRAMING at most 3 pclk cycles after that, within 9 pclk plus 6 clk cycles in all.
 
@@ -414,16 +422,19 @@ Units are joined by valid and ready handshakes: a transfer happens on a rising c
      - 1, 1
      - handshake, one word
    * - write_index, write_data
-     - 7, 32
+     - 8, 32
      - word index within the lane's region, and the word
+   * - write_next
+     - 1
+     - the word belongs to the segment after the one that the lane will close next
    * - close_valid, close_ready
      - 1, 1
      - the segment is complete and every word of it has been written
    * - close_words
      - 8
-     - words taken since the lane's last close: the index of the word offered during a write, and the segment length during a close
+     - the segment's length in words
 
-The packetizer keeps, for each lane, the buffer that its segment goes to, and holds write_ready low while that buffer is still being sent. The lane thus needs no notion of buffers.
+The packetizer keeps, for each lane, the buffer of the segment that the lane will close next. A write goes to that buffer, or to the other one when write_next is high, and write_ready stays low while the buffer written is still being sent. The lane thus needs no notion of buffers. Words of a segment may be written in any order and before the close of the segment before it.
 
 Clocks, resets and modes
 ------------------------
@@ -441,15 +452,17 @@ Clocks, resets and modes
      - input stage, lanes, packetizer, core side of the crossing
    * - pclk
      - pclk
-     - 25 ns (40 MHz)
+     - 25 ns (40 MHz), any period up to 400 ns
      - APB registers, status side of the crossing
 
-clk and pclk are asynchronous. Configuration crosses as a held bus with a four-phase request and acknowledge, and the core applies it at its next firing boundary, which is then a restart. Status crosses the other way in the same way. Held buses have no reset, and only the request and acknowledge flops are reset, so a reset of either side can't change a bus while the other side captures it.
+clk and pclk are asynchronous. Configuration crosses as a held bus with a four-phase request and acknowledge, and the core applies it to the next firing that it starts, which is then a restart. Status crosses the other way in the same way. Held buses have no reset, and only the request and acknowledge flops are reset, so a reset of either side can't change a bus while the other side captures it.
 
 rst_n resets the clk domain and presetn the pclk domain. Each is asserted asynchronously and released through its own two-stage synchronizer, which test_mode bypasses.
 
 - rst_n alone: the core drops the firing and packet in progress and clears its counters. Its status transfer after release carries a copy request, and the pclk side answers with a configuration transfer of the current register values. dsp_ready and mac_valid stay low until that copy has been applied. The first packet is preceded by the end marker word.
-- presetn alone: the registers return to their reset values and pready is low during reset. After release the pclk side waits until the handshake is idle and sends its reset values, which the core applies at its next firing boundary as a restart. The core codes on meanwhile.
+
+  A pulse of rst_n can cut a status transfer whose request the pclk side has already sampled. The pclk side then captures the held bus up to two pclk edges after rst_n falls, and raises its acknowledge. The core must not reload the bus before that capture, and must not take that acknowledge as the one of its next request. ric_cdc therefore holds status_start low for 96 clk cycles after the core reset synchronizer releases (status_hold). The hold must exceed two periods of the slowest pclk and the three clk cycles of the acknowledge synchronizer, 838 ns at 400 ns, so that the core sees that capture's acknowledge before it can start. 96 cycles (1.2 us) is three pclk periods. The copy after release is applied at most 102 clk cycles plus 5 pclk cycles after rst_n is released.
+- presetn alone: the registers return to their reset values and pready is low during reset. After release the pclk side waits until the handshake is idle and sends its reset values, which the core applies to the next firing that it starts, as a restart. The core codes on meanwhile. A configuration request cut by presetn is captured by the core within two clk cycles (25 ns) of presetn falling, while the pclk side samples the acknowledge at the earliest two pclk cycles (50 ns) and reloads the bus four pclk cycles (100 ns) after it, so this direction needs no hold.
 
 .. list-table::
    :header-rows: 1
@@ -1686,5 +1699,52 @@ The ECO's sign-off configuration, ric_error, includes the same locked limits, an
      - release 1.2's goal
 
 Timing in the clk domain, clk insertion and skew must stay within 20 ps of release 1.4's, and ``make error-check-band`` compares sign-off's reports of the two releases. The changed read, irq and pslverr paths, the new flops' paths and the new scan links must meet setup, hold, recovery and removal at every corner, and ``make error-timing`` lists their slack before and after with the pclk arrival of every register and fails when a new path's hold falls more than 20 ps under release 1.4's worst hold or a leaf leaves release 1.2's slew rule. The mask change report compares the GDS of releases 1.4 and 1.5, lists every mask that differs and fails on met5 or via4. The results, with the run that made them, are in the run record Release 1.5 ECO. The count, with the run that made it, is in the run record Release 1.5 spare count.
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of release 1.5's RTL: the instant at which a configuration transfer applies (ric_input), the packer's output of released runs (ric_packer, with next-segment writes in ric_packetizer), and the status bus after a core reset (ric_cdc). The sections Configuration and status crossing, Clocks, resets and modes, Lane pipeline, Byte packer and Internal interfaces describe the design as mended. Registers, ID (0x52494304), ports and pins are release 1.5's.
+
+The RTL and testbench changes are the patches ``eco/fixes_*.patch``, which ``make fixes-tree`` applies after the patches of releases 1.1, 1.4 and 1.5 to a copy under ``build/eco_fixes``. The mends touch the lanes, the input stage and the crossing, so release 1.6 is laid out as a new run of the patched RTL rather than as an ECO on release 1.5's layout, and it needs a new mask set.
+
+Stages
+~~~~~~
+
+Release 1.0's stages lay out the patched RTL from synthesis to the finish stage in ``build/ric_fixes``, release 1.2's power stages resize its clock network in ``build/ric_fixes/power``, and release 1.3's spare stages add the spare clusters in ``build/ric_fixes/spare``, each on the final database of the one before, and the last writes the GDS. Every stage reruns only when the content of its inputs changes, and the layout runs with FIXES_THREADS threads (6) so that it repeats exactly. The scripts keep what they do for their own releases. Release 1.6's settings (``flow/fixes_config.tcl``) reach them through the FLOW_SETTINGS variable of the make run, and each setting defaults to the value of the earlier releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Stage
+     - Value and reason
+   * - place_power_worth
+     - global placement and repairs
+     - 1.0. Half of the clock network's load is wire between registers of one leaf or group. Placement and repairs price power, and each register is placed beside the others of its clock.
+   * - apb_region
+     - global placement
+     - (250.0, 10.88) to (360.0, 74.88) um. The 143 pclk registers are placed beside the APB pins, since placement drew some of them 600 to 900 um into the core, the pclk tree's upper nets passed 150 ps at the typical corner and no pclk leaf input kept room for a spare flop. The region guides global placement alone.
+   * - pad_buffer
+     - clock balance
+     - clkbuf_1. A pad only delays one leaf input, and clkbuf_1 gives clkbuf_2's delay for 62% of its energy an edge.
+   * - pad_in_leaf_place
+     - power balance
+     - 1. A pad stands against its leaf's input, so that the feed does not cross the leaf on met1.
+   * - hold_dont_use
+     - power hold
+     - buf_1 and clkbuf_1. No later stage sizes the hold buffers, and an x1 buffer driving a state memory's address pin 40 to 60 um away reached 0.82 ns at the slow corner.
+   * - eco_room_reach
+     - clock spacing
+     - 10 um. A clock gate at a spacing fault may have no free site beside it, so the cells of its row may shift to make room.
+   * - eco_reroute_reach
+     - clock spacing
+     - 3 um. A clock net routed again among held wires can keep a single-width piece far from any cell, so the nets within five met3 tracks are routed again with it.
+
+The ECO scripts and patches of releases 1.1, 1.4 and 1.5, and the chain that built releases 1.0 to 1.5 one on another, stay in the tree but are no longer part of ``make signoff``, ``make handoff`` or CI. They ran at commit 74045e5.
+
+Sign-off configuration and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration ric_fixes includes the same locked limits, takes the patched RTL and testbench (``eco/fixes_design.json``), and judges the spare stages' final layout. Its [frozen] table starts at release 1.0's grid stage, where the signal and supply pins and the outline are placed, and keeps pins, pin order and outline, so that chip integration keeps the abstract of releases 1.0 to 1.5. Its one goal is power, at most 95.0 mW, release 1.2's goal, on the random scenes of the workload run as in earlier releases. The workload run then codes the escapes with long carried runs, and the sustained rate that sign-off reports is the lower of the two parts.
 
 .. include:: prob_tables.rst
