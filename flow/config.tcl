@@ -147,6 +147,9 @@ set eco_room_reach 0.0
 # Given a reach, the stage also acts on the report's wires off met3 and met4 or under double width,
 # and on spacing faults with no cell to move: it routes the clock net again with the nets beside it.
 set eco_reroute_reach 0.0
+# Given a keep, a spacing fault to a supply shape with no cell to move is routed again with a routing
+# obstruction of this half width around the place, for that route alone.
+set eco_supply_keep 0.0
 
 # global route
 # met1 carries the rails and most pin access, and met2 the ways down to it, so they keep the

@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
 set reports $build_dir/reports
 file mkdir $reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -163,6 +164,7 @@ puts "eco round 0: [llength $faults] spacing faults"
 for {set round 1} {$round <= $eco_rounds && [llength $faults] + [llength $wire_faults]} {incr round} {
     set movers {}
     set reroutes $wire_faults
+    set keeps {}
     foreach fault $faults {
         lassign $fault name other x y layer
         set cells [near_cells [$block findNet $name] $x $y]
@@ -181,6 +183,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults] + [llength $wire_f
         }
         if {$mover eq "" && $eco_reroute_reach > 0} {
             lappend reroutes [list $name $layer $x $y]
+            if {$eco_supply_keep > 0 && $other_net ne "NULL" && [$other_net isSpecial]} {
+                lappend keeps [list $layer $x $y]
+            }
         }
     }
     if {![dict size $movers] && ![llength $reroutes]} break
@@ -255,8 +260,20 @@ for {set round 1} {$round <= $eco_rounds && [llength $faults] + [llength $wire_f
             odb::dbWire_destroy [$net getWire]
         }
     }
+    # A clock wire too close to a supply shape, with no cell to move, is kept off the place by a
+    # routing obstruction for this route only.
+    set blockages {}
+    set keep [expr {round($eco_supply_keep * $dbu)}]
+    foreach place $keeps {
+        lassign $place layer x y
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x - $keep}] [expr {$y - $keep}] [expr {$x + $keep}] [expr {$y + $keep}]]
+    }
     global_route -end_incremental
     detailed_route -or_seed $seed -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 0
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
 
     set faults [spacing_faults $round]
     puts "eco round $round: [dict size $movers] cells moved, [dict size $touched] nets routed again, [llength $faults] spacing faults"

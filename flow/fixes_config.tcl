@@ -45,3 +45,8 @@ set eco_room_reach 10.0
 # too close to a supply via, far from any cell that could move. The clock net and the nets within
 # five met3 tracks of the place (3 um) are routed again together.
 set eco_reroute_reach 3.0
+
+# The router gives a clock wire its double spacing to other signal wires but not always to a supply
+# via's met3 pad, and routing it again in the same place repeats the fault. The place is then kept
+# free within 0.6 um, twice met3's spacing, for that route.
+set eco_supply_keep 0.6

@@ -155,3 +155,9 @@ FIXES_UNIT_TARGETS := cdc cdc-fault packer-stress packer-stress-faults coder-seg
 .PHONY: fixes-unit
 fixes-unit: $(FIXES_TREE)/applied
 	$(MAKE) -C tests/unit $(FIXES_UNIT_TARGETS) RTL=$(abspath $(FIXES_TREE))/rtl BUILD=$(abspath $(FIXES_UNIT_DIR))
+
+# The routed picture of the README shows release 1.6's final layout.
+.PHONY: fixes-picture-routed
+fixes-picture-routed: fixes-gds
+	@mkdir -p $(FIXES_SPARE)/logs
+	@$(fixes_final_make) picture-routed
