@@ -822,3 +822,33 @@ Weaknesses of release 1.5:
   certificate.
 - Bad-input tests that need a routed layout are not in CI.
 
+Release 1.6
+-----------
+
+Release 1.6 is not released yet. It mends three faults of release 1.5's RTL (specification, Release 1.6). A write of CTRL.ENABLE 0 now applies whole to the first firing that the input stage starts after the core holds it. The packer writes every byte at its place at once and clears carried runs in the background, so a lane codes a firing in at most 1,026 cycles (834 with five lanes) whenever its writes are granted. The core holds its status bus 96 clk cycles after rst_n, so a capture cut by the reset ends before the bus changes, and the first status transfer after a core reset carries no change flag. Registers, ID, ports and pins are release 1.5's. The RTL and testbench changes are the patches ``eco/fixes_*.patch``, applied by ``make fixes-tree`` after those of releases 1.1, 1.4 and 1.5.
+
+Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 and release 1.6's settings, in ``build/ric_fixes``, so every mask changes. Its configuration ``signoff/ric_fixes.toml`` holds pins, pin order and outline to release 1.0's floorplan and power to at most 95.0 mW. ``make signoff``, ``make handoff`` and CI now build and judge release 1.6 alone. The ECO scripts and patches of releases 1.1 to 1.5 and the chain that built releases 1.0 to 1.5 stay in the tree, outside those targets; they ran at ``74045e5``, where the release run of release 1.5 built and signed off all six.
+
+Its state at ``908ab3d`` is in the README and ``signoff/pending``. The whole sign-off of the layout before the status crossing's last flop (run record Release 1.6 mends and layout, run 11) passed 29 checks and failed gatesim, which that flop mends, and record; the layout at ``908ab3d`` misses the project's clk insertion and skew limits in lane 0 (3.937 and 0.814 ns against 3.5 and 0.6), and no release run has been made. ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of ``908ab3d`` stopped at the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and reproduced the same project check results as the working tree.
+
+Results
+~~~~~~~
+
+Results of release 1.6 wait for its record and release runs. The figures measured so far, with the runs that made them, are in the run record Release 1.6 mends and layout.
+
+Building and testing
+~~~~~~~~~~~~~~~~~~~~
+
+``make fixes-gds`` builds release 1.6's layout, ``make fixes-checks`` runs the project's checks on it (supply sources, floorplan, scan, X, clock gate rules, clock reports, equivalence, spare check), ``make fixes-tests`` shows each of those checks failing on its bad input, and ``make fixes-unit`` runs the unit benches of the crossing, the packer and the packetizer on the patched RTL with their bad inputs. CI's three lanes run the sign-off command's lock, design, bench, coverage and mutants checks on ric_fixes, the model and unit tests with ``fixes-unit``, and the flow of the patched RTL through placement with its checks, the equivalence proof and the early sign-off run.
+
+Left out by the checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The clear stack's depth of four rests on the arithmetic of the specification and the packer's stress bench, not on a proof. The property that the packer holds the coder only when a write is refused is an assertion in simulation.
+- A lane's 1,026 cycles hold when the packetizer grants the lane's writes. With four lanes writing at once the round-robin arbiter can refuse a write, and no bound is given for that case; the workload run measured 1,026.0 cycles a firing with the four lanes writing.
+- The testbench has no five-lane mode, so the 834-cycle figure rests on a five-lane build of the packer's own check (833.6 cycles), not on a committed test.
+- The lane gate and packer queue proofs of release 1.0 read the old packer's registers and were not redone for release 1.6; the clock gate rules are checked by simulation (``fixes-check-gates``).
+- The status hold of 96 cycles assumes a clk of 12.5 ns; a faster clk would need more cycles.
+- Release 1.6's settings change scripts of releases 1.0, 1.2 and 1.3 with defaults that keep their old values. Release 1.0's clock spacing stage gave the same DEF with the new script; the chain of releases 1.1 to 1.5 was not rebuilt with it.
+- ID is release 1.5's, so software cannot tell release 1.6 from release 1.5.
+- Earlier weaknesses that concern the layout as such (SRAM figures from typical-only views, no density check or metal fill, scan capture unproved, clock double spacing measured only by the project's report) stand.

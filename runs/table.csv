@@ -45,3 +45,10 @@ error_trial_met1,route,,,,,"stopped: 30 pins without access",,"not run: held met
 error_trial_leaf0,final,0.457,0.000,0.136,0,0,,"project timing check only: both new flops on clknet_leaf_0_pclk took its typical slew from 122.5 to 144.5 ps, past 135 ps; the plan now picks a leaf with 25 ps of room",error_release_1_5.rst
 error_record_f6664dc,signoff,0.698,0.000,0.150,0,0,4868257,"full: PASS ric_error (--record) at f6664dc in the working tree; 79 cells added, 25 removed, 239 nets rerouted; band check within 3.8 ps",error_release_1_5.rst
 release_1_5,signoff,0.698,0.000,0.150,0,0,4868257,"full: PASS ric ric_eco ric_power ric_spare ric_metal ric_error (--release) at 74045e5 in one run beside the locked limits; checks, handoff, digests and 25 bad-input tests passed; CI 12.6 min",release_1_5.rst
+fixes_trial_1_5_rtl,signoff,0.361,0.000,0.150,0,0,4868257,"full: FAIL goals (95.133 mW) and record; release 1.5's RTL as a new run, clock spacing stage skipped by a stand-in",fixes_release_1_6.rst
+fixes_closure_4,spare final,0.699,0.000,0.159,0,0,,"sign-off subset: 96.16 mW, clk insertion 3.545 ns over 3.5, 3 clock layer faults; patched RTL",fixes_release_1_6.rst
+fixes_closure_7,spare final,,,,0,0,,"sign-off subset: clock layers pass, 95.72 mW, slew and insertion (3.600 ns) fail, no pclk room for spares",fixes_release_1_6.rst
+fixes_closure_10,spare final,0.721,0.000,0.128,0,0,,"sign-off subset: electrical pass, 95.088 mW",fixes_release_1_6.rst
+fixes_closure_11,signoff,0.792,0.000,0.126,0,0,4868257,"full: FAIL gatesim (registers run: FRAMING set after power-up) and record; 94.854 mW, clk insertion 3.285 ns",fixes_release_1_6.rst
+fixes_status_loaded,eco,,,,0,0,,"base clock spacing stage: 1 fault to a VDD via pad left after 20 rounds; cleared in round 13 with a 0.6 um routing obstruction for that route",fixes_release_1_6.rst
+fixes_908ab3d,final,,,,0,0,,"project checks: clk insertion 3.937 ns and skew 0.814 ns (lane 0) fail, chain trace stops at a repair inverter pair; same in a fresh clone; release run refused --record",fixes_release_1_6.rst

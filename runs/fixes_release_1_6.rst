@@ -1,0 +1,107 @@
+Release 1.6 mends and layout
+============================
+
+Release 1.6 mends three faults of release 1.5's RTL and lays the patched RTL out as a new run. This record gives the tests before and after each mend, the layout runs that closed the new run, and the sign-off run that found a fourth fault in the mend of the status crossing.
+
+Tests before and after
+----------------------
+
+Each test was run on release 1.5's RTL with release 1.6's testbench, and on the patched tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.5
+     - Release 1.6
+   * - bench run ``restart``, CTRL.ENABLE 0 swept across a firing boundary in 4 ns steps
+     - FAIL: "F was flagged restart after writes 76.1 to 96.1 ns before its first beat (6 trials)", and 40.1 to 96.1 ns (15 trials) at full beat rate
+     - PASS: F waits after writes 76.1 to 200.1 ns (40.1 to 200.1 ns at full rate) before its first beat and is coded without the flag after later ones
+   * - bench run ``workload``, 34 firings of escapes with carried runs of 132 to 250 bits at full rate
+     - FAIL: 1,126.6 cycles a firing, the longest period 1,152
+     - PASS: 1,026.0 cycles a firing, the longest header-to-header period 1,029, largest excess of a span 5 cycles; 19.69 MS/s
+   * - unit bench ``cdc``, rst_n and presetn pulses at every phase, pclk 25, 100 and 400 ns
+     - FAIL, 11 errors: "status bus captured at 570044.192 ns, 0.442 ns after it changed"
+     - PASS: closest capture 50 ns (25 ns pclk), 201 ns and 801 ns after a change
+   * - unit bench ``packer-stress``, 3,610 segments, writes always granted and random
+     - not run (release 1.5's packer has no index per word)
+     - PASS: no pack_ready-low cycle while writes were granted, except after segments of under 130 entries waiting for a close
+
+The packer's own check on the coder, read inside the design on the workload vectors, found the coder held by pack_ready for 0 cycles in every lane, against about 80 cycles a lane a firing on release 1.5. A five-lane build of the packer gave 833.6 cycles a firing on the same data; the testbench has no five-lane mode, so that figure is not in a committed test.
+
+The status hold was sized at 96 cycles. With 56 cycles the crossing bench failed at pclk 399.7 ns (a bus change 0.7 ns before a capture), and 66 cycles passed. The configuration direction under presetn alone never came closer than 25 ns to a capture, and the bench's measure was seen to fail on a configuration bus given a presetn reset (tests/cases/cdc_config_bus_reset.patch, a capture 8.9 ns after a change).
+
+Layout closure
+--------------
+
+A trial of release 1.5's RTL through the stages of releases 1.0, 1.2 and 1.3 stopped at release 1.0's clock spacing stage ("2 clock spacing faults left after 12 rounds", a clock gate copy with no free site beside it). With that stage skipped, sign-off failed only on power, 95.133 mW against 95.0, and on the missing record row. The project's clock layer report failed on a met1 hop made by the power stages, and the spare check found no pclk leaf input with room for clusters 01, 02 and 66.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - patched RTL (input and status mends)
+     - spacing stage: 3 faults left after 12 rounds
+   * - 3
+     - cells of the row may shift to make room for a moved clock gate (eco_room_reach); lane mend arrives
+     - the base spacing stage clears 8 faults in 3 rounds; the spare stage stops on a decap that two windows share
+   * - 4
+     - the shared decap is cleared once
+     - 96.16 mW, setup +0.699, hold +0.159 ns; clk insertion 3.545 ns; 3 clock layer faults
+   * - 5
+     - power-priced placement (place_power_worth 1)
+     - the power spacing stage stops on the clock layer faults
+   * - 7
+     - pads stand against their leaf's input, or beside a macro pin's driver (pad_in_leaf_place); clock nets rerouted with their neighbours (eco_reroute_reach)
+     - clock layers pass; 95.72 mW; slew and insertion (3.600 ns) fail; no pclk room for spares
+   * - 8b
+     - pclk registers placed beside the APB pins in global placement (apb_region)
+     - spare check passes, pclk skew 0.01 ns, insertion 3.302 ns, 95.09 mW; slew fails
+   * - 10
+     - the power hold stage uses no x1 buffer (hold_dont_use); x1 hold buffers had driven state memory address pins 40 to 60 um away at 0.82 to 0.98 ns
+     - electrical passes; 95.088 mW, setup +0.721, hold +0.128 ns
+   * - 11
+     - clkbuf_1 balancing pads (pad_buffer)
+     - 94.854 mW, setup +0.792, hold +0.126 ns, insertion 3.285 ns, skew 0.301 ns; every clock check and the spare check pass
+
+Runs 2, 6, 8, 9 and 9b were tried and dropped: unlocking the neighbours of a moved gate (the legalizer put it back), a first pad placement that left one met1 hop, the APB region as a full fence (53 spares pushed out of their windows), and resetting the power price after placement (six leaves moved up to 565 um, insertion 4.07 ns). The new flops of the packer cost about 1 mW before these changes (flops 0.69 mW, data 0.17 mW).
+
+Gate simulation
+---------------
+
+The whole sign-off of run 11 gave 29 passes and failed gatesim and record::
+
+    fail synth/test=registers  fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 1778.1 ns:
+         INT_STATUS after a write of one to ERROR with pstrb 0: 0x020 reads 0x00000006, expected 0x00000004
+
+The project's X check failed on the same register ("prdata of 0x020 is 0000000X"). With the 96-cycle hold, the configuration transfer that the pclk side sends after presetn reaches the core before its first status transfer, so that transfer's change flags compared the cleared counts with a held bus that no reset sets, and FRAMING was set after power-up from a random start. The RTL runs had started from zeros and passed. The first status transfer after a core reset now carries no change flag (status_loaded in ric_cdc).
+
+That one flop moved the layout, and the base run's clock spacing stage then kept one fault through 20 rounds::
+
+    FAIL clk_group_packetizer_3_1_out: met3 spacing 0.595 um to VDD at (2441.030, 801.962)
+
+No cell near the place could move, and routing the clock net again with its neighbours put the wire back beside the supply via's met3 pad each time. The stage now routes such a place behind a routing obstruction of 0.6 um around it, for that route alone (eco_supply_keep), and the fault cleared in round 13. The registers, int_rate_resets, core_reset and apb_reset runs pass from random starts, and int_rate_resets now requires that no rst_n with a configuration transfer waiting sets PACKET, where release 1.1's version required one phase to set it.
+
+Layout at 908ab3d
+-----------------
+
+With the status crossing's last flop and the supply keep, the working tree and a fresh clone of 908ab3d built the same layout, and the project's checks gave the same results in both. The clock report of the final layout::
+
+    clk: 6018 sinks (11 macro clock pins), latency min 3.123 max 3.937 mean 3.260 ns, skew 0.814 ns
+      g_lane[0]         1240 sinks  3.143 to 3.937 ns
+    FAIL clk slow insertion delay: 3.937 ns, limit 3.50
+    FAIL clk slow skew: 0.814 ns, limit 0.60
+
+The base run's balance stage already gave 3.855 ns, so release 1.0's clock tree stages cause it on this netlist, in lane 0, where run 4 had seen 3.545 ns before the placement settings hid it. It is not diagnosed further. The floorplan check's chain trace stops after the clock tree stage at an inverter pair of timing repair (rebuffer463, an inv_2 on the Q net of u_packetizer.packets_sent[11]) for chains 0 to 6, while the scan shift simulation passes on every chain, so the trace is too narrow for repair's inverter pairs. The equivalence check's bad-input test ended with no answer for its gate fault on this layout.
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` in the fresh clone stopped after 10 minutes: the sign-off command refuses a record in a release run ("CI and releases compare figures with the record; write it in a run of your own").
+
+Not checked
+-----------
+
+- The stack depth of four rests on the arithmetic in the specification and the stress bench, not on a proof.
+- The lane gate and packer queue proofs of release 1.0 read the old packer's registers and were not redone for the new packer.
+- Whether the settings of release 1.6 leave releases 1.2 to 1.5 unchanged bit for bit was not rebuilt; release 1.0's spacing stage with the new script gave the same DEF.

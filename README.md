@@ -16,8 +16,9 @@ The final layout of release 1.5 (`make error-picture-routed`), with the logic in
 | 1.3 | 1386478 | 68 clusters of spare cells in the base layers | run record Release 1.3 |
 | 1.4 | 41cff76 | write error on read-only registers, in metal only | run record Release 1.4 |
 | 1.5 | 74045e5 | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 |
+| 1.6 | not released | three RTL mends (a transfer applies at one firing start, a lane's 16 cycles a sample on carried runs, the status bus after a short rst_n), laid out as a new run of the patched RTL; not signed off | run record Release 1.6 mends and layout |
 
-Each release after 1.0 is an ECO on the final database of the one before, and the checkout builds every release. The release history gives each release's account, figures and tests.
+Releases 1.1 to 1.5 are ECOs, each on the final database of the one before. Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 (specification, Release 1.6), and `make signoff`, `make handoff` and CI now build and judge it alone. The ECO scripts and patches of releases 1.1 to 1.5 stay in the tree outside those targets (`make signoff-chain` and `handoff-chain`), and ran at `74045e5`. The release history gives each release's account, figures and tests.
 
 ## Targets and results
 
@@ -55,9 +56,16 @@ Sign-off's mutants check lists three survivors that its bench cannot catch from 
 
 ## State
 
-Closed: releases 1.0 to 1.5, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.5 is the latest: its release run at `74045e5` passed on the six configurations with every project check, the hand-off and the bad-input tests. CI passed at `74045e5`.
+Closed: releases 1.0 to 1.5, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.5 is the latest release: its release run at `74045e5` passed on the six configurations with every project check, the hand-off and the bad-input tests.
 
-Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
+Open: release 1.6. Its three mends and their tests have landed: each test fails on release 1.5's RTL and passes on the mended RTL (run record Release 1.6 mends and layout). Its layout at `908ab3d` is not signed off. A whole sign-off of an earlier layout of it (before the status crossing's last flop) passed every check but gatesim, which that flop mends, and record, with 94.854 mW, setup +0.792 ns and hold +0.126 ns. On the layout at `908ab3d`:
+
+- the clock tree of release 1.0's stages puts lane 0's latest registers at 3.937 ns of clk insertion at the slow corner, over the 3.5 ns limit, with 0.814 ns of skew against 0.6 (project clock report; the earlier layout had 3.285 ns);
+- the floorplan check's chain trace stops at an inverter pair that timing repair puts on a scan path after the clock tree, although the scan shift simulation passes on all eight chains;
+- the equivalence check's bad-input test ends with no answer instead of the planted gate fault;
+- sign-off has no record row for ric_fixes yet, and the release run is still to be made.
+
+These stand in `signoff/pending`. Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
 
 ## Building and testing
 
@@ -65,17 +73,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-Its four lanes run the model and unit tests, the proofs, the flow through placement, the early sign-off checks and the bench runs of every release.
+Its three lanes run release 1.6's sign-off checks of the bench, coverage and mutants, the model and unit tests with the unit benches of the crossing, packer and packetizer, and the flow of the patched RTL through placement with its checks, the equivalence proof and the early sign-off run.
 
 | Target | Action |
 |---|---|
-| `make gds` | release 1.0's layout to GDS in `build/ric/` |
-| `make eco-gds`, `power-gds`, `spare-gds`, `metal-gds`, `error-gds` | the ECOs of releases 1.1 to 1.5, into `build/ric_eco/` to `build/ric_error/` |
-| `make signoff` | builds the six layouts and signs them off, three at a time, with the project's checks beside them (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make error-checks` | the project's checks on release 1.5's layout |
-| `make handoff` | the views for chip integration of the six releases, each read back |
+| `make fixes-gds` | release 1.6's layout to GDS in `build/ric_fixes/` (base run, `power/`, `spare/`) |
+| `make signoff` | builds release 1.6 and signs it off with the project's checks beside it (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make fixes-checks`, `fixes-tests`, `fixes-unit` | the project's checks on release 1.6's layout, their bad inputs, and the unit benches |
+| `make handoff` | release 1.6's views for chip integration, each read back |
+| `make signoff-chain`, `handoff-chain` | releases 1.0 to 1.5 as a chain of ECOs, as run at `74045e5` |
 
-Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, the Z3 solver (binary and Python module) for the cone step and the spare count, KLayout (also for the mask change report), ImageMagick for the routed pictures, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check needs the team's locked copy of the limits beside the checkout. `build/` is never committed.
+Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, OpenROAD, Verilator, SBY with Yices, the Z3 solver (binary and Python module) for release 1.5's cone step and spare count, KLayout (also for the mask change report), ImageMagick for the routed pictures, and Python 3. The flow reads the sky130A PDK with its SRAM macros under `$PDK_ROOT` and the sky130hd platform files of OpenROAD-flow-scripts under `$FLOW_HOME`. The sign-off command's lock check needs the team's locked copy of the limits beside the checkout. `build/` is never committed.
 
 ## Documents
 
@@ -84,5 +92,5 @@ Tools needed: the `signoff` command (the project's sign-off), the synthesis, lay
 - `doc/integration.rst`: notes for chip integration and what each release changes.
 - `doc/design_review.rst`: the review of the plan and the test or run that covers each finding.
 - `doc/release_history.rst`: the release history.
-- `eco/`: the patches of releases 1.1, 1.4 and 1.5, and the change lists of the used spares.
+- `eco/`: the patches of releases 1.1, 1.4, 1.5 and 1.6, and the change lists of the used spares.
 - `runs/`: the table of runs (`table.csv`) and a record of each run that decided something.
