@@ -134,8 +134,8 @@ check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb
 		test $$status -eq 0 || exit 1; \
 	done
 
-# The check must reject a layout with one macro turned, on that macro's orientation, and a die moved
-# off the origin, on the outline.
+# The check must reject a layout with one macro turned, on that macro's orientation, a die moved off
+# the origin, on the outline, and one inverter on a scan link, on that chain.
 test-floorplan-check: $(BUILD_DIR)/placed.odb
 	@mkdir -p $(LOG_DIR)
 	@CHECK_EDIT=tests/cases/floorplan_turned_macro.tcl $(call layout_command,flow/check_floorplan.tcl) \
@@ -150,6 +150,12 @@ test-floorplan-check: $(BUILD_DIR)/placed.odb
 	if test $$status -ne 0 && grep -q "^FAIL outline: die (0.12 0.88)" $(LOG_DIR)/check_moved_die.log; then \
 		echo "the floorplan check rejects a moved die"; \
 	else echo "the floorplan check missed a moved die"; exit 1; fi
+	@CHECK_EDIT=tests/cases/floorplan_chain_inverter.tcl $(call layout_command,flow/check_floorplan.tcl) \
+		> $(LOG_DIR)/check_chain_inverter.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(LOG_DIR)/check_chain_inverter.log; \
+	if test $$status -ne 0 && grep -q "^FAIL chain 0: .*inverted link" $(LOG_DIR)/check_chain_inverter.log; then \
+		echo "the floorplan check rejects an inverted scan link"; \
+	else echo "the floorplan check missed an inverted scan link"; exit 1; fi
 
 # scan and X checks
 CHECK_DIR := build/checks

@@ -829,7 +829,7 @@ Release 1.6 is not released yet. It mends three faults of release 1.5's RTL (spe
 
 Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 and release 1.6's settings, in ``build/ric_fixes``, so every mask changes. Its configuration ``signoff/ric_fixes.toml`` holds pins, pin order and outline to release 1.0's floorplan and power to at most 95.0 mW. ``make signoff``, ``make handoff`` and CI now build and judge release 1.6 alone. The ECO scripts and patches of releases 1.1 to 1.5 and the chain that built releases 1.0 to 1.5 stay in the tree, outside those targets; they ran at ``74045e5``, where the release run of release 1.5 built and signed off all six.
 
-Its state at ``908ab3d`` is in the README and ``signoff/pending``. The whole sign-off of the layout before the status crossing's last flop (run record Release 1.6 mends and layout, run 11) passed 29 checks and failed gatesim, which that flop mends, and record; the layout at ``908ab3d`` misses the project's clk insertion and skew limits in lane 0 (3.937 and 0.814 ns against 3.5 and 0.6), and no release run has been made. ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of ``908ab3d`` stopped at the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and reproduced the same project check results as the working tree.
+Its state at ``908ab3d`` is in the README and ``signoff/pending``. The whole sign-off of the layout before the status crossing's last flop (run record Release 1.6 mends and layout, run 11) passed 29 checks and failed gatesim, which that flop mends, and record; the layout at ``908ab3d`` misses the project's clk insertion and skew limits in lane 0 (3.937 and 0.814 ns against 3.5 and 0.6), the equivalence check's bad-input test ends without an answer, and no release run has been made. ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of ``908ab3d`` stopped at the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and reproduced the same project check results as the working tree.
 
 Results
 ~~~~~~~

@@ -229,18 +229,21 @@ set clock_top [lindex [split $clock_layers -] end]
 verdict "routing layers" [expr {$signal_top eq $top_signal_layer && $clock_top eq $top_signal_layer}] "signals $signal_layers, clocks $clock_layers"
 
 # scan chains
-# Each chain is followed from scan_in through every flop's SCD and Q to scan_out, across buffers.
+# Each chain is followed from scan_in through every flop's SCD and Q to scan_out, across buffers and
+# the inverter pairs that timing repair may put on a scan path. An odd number of inverters on the way
+# is reported as an inverted link.
 proc next_in_chain {net} {
-    set queue [list $net]
+    set queue [list [list $net 0]]
     set seen {}
     set found {}
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net inverted
         if {[dict exists $seen $net]} continue
         dict set seen $net 1
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
             }
         }
         foreach iterm [$net getITerms] {
@@ -249,11 +252,12 @@ proc next_in_chain {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[string match sky130_fd_sc_hd__sdf* $master] && $pin eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {[regexp {__((clk)?buf|bufbuf)_\d+$|__(dlygate|clkdlybuf|dlymetal)\w+$} $master]} {
+                lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
+            } elseif {[regexp {__((clk)?buf|bufbuf)_\d+$|__(dlygate|clkdlybuf|dlymetal)\w+$|__(clk)?inv_\d+$} $master]} {
+                set flip [regexp {inv_\d+$} $master]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
+                        lappend queue [list [$out getNet] [expr {$inverted ^ $flip}]]
                     }
                 }
             }
@@ -281,6 +285,10 @@ if {$stage eq "placed"} {
                 break
             }
             lassign [lindex $next 0] kind item
+            if {$kind eq "inverted"} {
+                set problem "inverted link after [llength $flops] flops"
+                break
+            }
             if {$kind eq "port"} {
                 if {$item ne "scan_out\[$chain\]"} {
                     set problem "ends on $item"

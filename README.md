@@ -61,7 +61,6 @@ Closed: releases 1.0 to 1.5, each signed off with `SIGNOFF PASS` on every config
 Open: release 1.6. Its three mends and their tests have landed: each test fails on release 1.5's RTL and passes on the mended RTL (run record Release 1.6 mends and layout). Its layout at `908ab3d` is not signed off. A whole sign-off of an earlier layout of it (before the status crossing's last flop) passed every check but gatesim, which that flop mends, and record, with 94.854 mW, setup +0.792 ns and hold +0.126 ns. On the layout at `908ab3d`:
 
 - the clock tree of release 1.0's stages puts lane 0's latest registers at 3.937 ns of clk insertion at the slow corner, over the 3.5 ns limit, with 0.814 ns of skew against 0.6 (project clock report; the earlier layout had 3.285 ns);
-- the floorplan check's chain trace stops at an inverter pair that timing repair puts on a scan path after the clock tree, although the scan shift simulation passes on all eight chains;
 - the equivalence check's bad-input test ends with no answer instead of the planted gate fault;
 - sign-off has no record row for ric_fixes yet, and the release run is still to be made.
 
