@@ -95,7 +95,19 @@ With the status crossing's last flop and the supply keep, the working tree and a
     FAIL clk slow insertion delay: 3.937 ns, limit 3.50
     FAIL clk slow skew: 0.814 ns, limit 0.60
 
-The base run's balance stage already gave 3.855 ns, so release 1.0's clock tree stages cause it on this netlist, in lane 0, where run 4 had seen 3.545 ns before the placement settings hid it. It is not diagnosed further. The floorplan check's chain trace stops after the clock tree stage at an inverter pair of timing repair (rebuffer463, an inv_2 on the Q net of u_packetizer.packets_sent[11]) for chains 0 to 6, while the scan shift simulation passes on every chain, so the trace was too narrow for repair's inverter pairs. The trace now follows inverters and reports a link with an odd number of them as inverted; on the final layout it finds every chain whole (858 or 859 clk flops, 143 pclk flops), and ``make test-floorplan-check`` sees it reject one inverter put on chain 0's first link (tests/cases/floorplan_chain_inverter.tcl). The equivalence check's bad-input test ended with no answer for its gate fault on this layout.
+The base run's balance stage already gave 3.855 ns, so release 1.0's clock tree stages cause it on this netlist, in lane 0, where run 4 had seen 3.545 ns before the placement settings hid it. The latest sink's path on the balanced database, read in the layout database (places in um)::
+
+    clk_root_out                     clkbuf_16   (  25.3,   51.7)  fanout 2
+    clk_trunk_1_out                  clkbuf_16   ( 675.7,  503.2)  fanout 15
+    clk_branch_lane0_1_out           clkbuf_16   (1124.7,  769.8)  fanout 6
+    clk_group_lane0_1_1_out          clkbuf_16   ( 893.8, 1107.0)  fanout 18
+    _00451__clone_47                 sdlclkp_4   (1066.3, 1134.2)  fanout 2
+    clknet_0__00451__clone_47        clkbuf_16   (1067.2, 1128.8)  fanout 6
+    clknet_1_0__f__00451__clone_47   clkbuf_4    (1042.4, 1126.1)  fanout 2
+    clknet_leaf_4__00451__clone_47   clkbuf_4    (1043.7, 1123.4)  fanout 2
+    sink g_lane[0].u_lane.u_coder.op_addend[11]  (1046.0, 1126.1)
+
+The branch buffer stands 370 um south of its group buffer and the group buffer 173 um west of the gate copy, and three levels follow the copy for a leaf of one register. Where the tree builder and the clone stage place these cells on this netlist is the next thing to read; no change was tried. The floorplan check's chain trace stops after the clock tree stage at an inverter pair of timing repair (rebuffer463, an inv_2 on the Q net of u_packetizer.packets_sent[11]) for chains 0 to 6, while the scan shift simulation passes on every chain, so the trace was too narrow for repair's inverter pairs. The trace now follows inverters and reports a link with an odd number of them as inverted; on the final layout it finds every chain whole (858 or 859 clk flops, 143 pclk flops), and ``make test-floorplan-check`` sees it reject one inverter put on chain 0's first link (tests/cases/floorplan_chain_inverter.tcl). The equivalence check's bad-input test ended with no answer for its gate fault on this layout.
 
 ``make signoff SIGNOFF_FLAGS="--release --record"`` in the fresh clone stopped after 10 minutes: the sign-off command refuses a record in a release run ("CI and releases compare figures with the record; write it in a run of your own").
 
