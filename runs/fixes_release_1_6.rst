@@ -109,6 +109,14 @@ The base run's balance stage already gave 3.855 ns, so release 1.0's clock tree 
 
 The branch buffer stands 370 um south of its group buffer and the group buffer 173 um west of the gate copy, and three levels follow the copy for a leaf of one register. Where the tree builder and the clone stage place these cells on this netlist is the next thing to read; no change was tried. The floorplan check's chain trace stops after the clock tree stage at an inverter pair of timing repair (rebuffer463, an inv_2 on the Q net of u_packetizer.packets_sent[11]) for chains 0 to 6, while the scan shift simulation passes on every chain, so the trace was too narrow for repair's inverter pairs. The trace now follows inverters and reports a link with an odd number of them as inverted; on the final layout it finds every chain whole (858 or 859 clk flops, 143 pclk flops), and ``make test-floorplan-check`` sees it reject one inverter put on chain 0's first link (tests/cases/floorplan_chain_inverter.tcl). The equivalence check's bad-input test ended with no answer for its gate fault on this layout.
 
+A whole sign-off of the layout at 908ab3d in the working tree (build/signoff/ric_fixes_dev) found the two clock and reset pins moved::
+
+    FAIL  frozen       2 of 3 items passed
+            fail pins: 2 changes: clk (was met3 0.0 55.95 0.8 56.25, is met3 0.0 52.55 0.8 52.85),
+            rst_n (was met3 0.0 59.35 0.8 59.65, is met3 0.0 55.95 0.8 56.25)
+
+Release 1.0's floorplan stage places the west pins from the netlist, and the one new flop moved these two by one pin pitch (3.4 um); the layout before it kept them.
+
 ``make signoff SIGNOFF_FLAGS="--release --record"`` in the fresh clone stopped after 10 minutes: the sign-off command refuses a record in a release run ("CI and releases compare figures with the record; write it in a run of your own").
 
 Not checked
