@@ -115,6 +115,8 @@ A whole sign-off of the layout at 908ab3d in the working tree (build/signoff/ric
             fail pins: 2 changes: clk (was met3 0.0 55.95 0.8 56.25, is met3 0.0 52.55 0.8 52.85),
             rst_n (was met3 0.0 59.35 0.8 59.65, is met3 0.0 55.95 0.8 56.25)
 
+The same run ended ``SIGNOFF FAIL ric_fixes (not signed off): 28 passed; failed: frozen, goals, record``, with gatesim passing on both netlists from every start, power 95.852 mW ("fail power_mw: 95.852 (at most 95)"), setup +0.303 ns, hold +0.140 ns and 19.69 MS/s.
+
 Release 1.0's floorplan stage places the west pins from the netlist, and the one new flop moved these two by one pin pitch (3.4 um); the layout before it kept them.
 
 ``make signoff SIGNOFF_FLAGS="--release --record"`` in the fresh clone stopped after 10 minutes: the sign-off command refuses a record in a release run ("CI and releases compare figures with the record; write it in a run of your own").

@@ -52,3 +52,4 @@ fixes_closure_10,spare final,0.721,0.000,0.128,0,0,,"sign-off subset: electrical
 fixes_closure_11,signoff,0.792,0.000,0.126,0,0,4868257,"full: FAIL gatesim (registers run: FRAMING set after power-up) and record; 94.854 mW, clk insertion 3.285 ns",fixes_release_1_6.rst
 fixes_status_loaded,eco,,,,0,0,,"base clock spacing stage: 1 fault to a VDD via pad left after 20 rounds; cleared in round 13 with a 0.6 um routing obstruction for that route",fixes_release_1_6.rst
 fixes_908ab3d,final,,,,0,0,,"project checks: clk insertion 3.937 ns and skew 0.814 ns (lane 0) fail, chain trace stops at a repair inverter pair; same in a fresh clone; release run refused --record",fixes_release_1_6.rst
+fixes_dev_908ab3d,signoff,0.303,0.000,0.140,0,0,4868257,"full: FAIL frozen (clk and rst_n moved 3.4 um), goals (95.852 mW) and record; gatesim passes",fixes_release_1_6.rst

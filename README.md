@@ -63,6 +63,7 @@ Open: release 1.6. Its three mends and their tests have landed: each test fails 
 - the clock tree of release 1.0's stages puts lane 0's latest registers at 3.937 ns of clk insertion at the slow corner, over the 3.5 ns limit, with 0.814 ns of skew against 0.6 (project clock report; the earlier layout had 3.285 ns);
 - the equivalence check's bad-input test ends with no answer instead of the planted gate fault;
 - sign-off's frozen check finds clk and rst_n placed 3.4 um south of release 1.0's pins on the west edge, so the abstract would change;
+- its whole sign-off (working tree, build/signoff/ric_fixes_dev) passed 28 checks, gatesim now among them, and failed frozen (those two pins), goals (95.852 mW against 95.0) and record, with setup +0.303 ns and hold +0.140 ns;
 - sign-off has no record row for ric_fixes yet, and the release run is still to be made.
 
 These stand in `signoff/pending`. Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
