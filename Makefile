@@ -27,8 +27,8 @@ all: gds
 define content_hash
 $(HASH_DIR)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; cat $(2) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Runs a command with its log and adds its wall time to the stage times.
@@ -473,6 +473,7 @@ CI_FLOW_STEPS := ci-fixes-flow ci-fixes-equivalence ci-fixes-early ci-fixes-chec
 CI_STEPS := $(CI_UNIT_STEPS) $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 .PHONY: ci ci-lane-bench ci-lane-unit ci-lane-flow $(CI_STEPS) ci-signoff ci-eco ci-metal ci-flow ci-equivalence ci-early ci-checks
 ci:
+	$(MAKE) fixes-tree
 	$(MAKE) -j3 --output-sync=recurse ci-lane-bench ci-lane-unit ci-lane-flow
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 ci-lane-bench:
