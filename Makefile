@@ -54,7 +54,10 @@ $(BUILD_DIR)/synth.v: $(HASH_DIR)/synth
 synth: $(BUILD_DIR)/synth.v
 
 # layout stages, each from the database of the one before
-$(eval $(call content_hash,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(BUILD_DIR)/synth.v))
+# PIN_REFERENCE names an earlier floorplan's DEF whose pins the floorplan stage copies; releases
+# 1.0 to 1.5 have none.
+PIN_REFERENCE ?=
+$(eval $(call content_hash,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(PIN_REFERENCE) $(BUILD_DIR)/synth.v))
 $(BUILD_DIR)/floorplan.odb: $(HASH_DIR)/floorplan
 	$(call timed,floorplan,$(call layout_command,flow/floorplan.tcl))
 floorplan: $(BUILD_DIR)/floorplan.odb

@@ -197,6 +197,79 @@ set test_span [expr {([llength $test_pins] + 4) * $pin_pitch * 1.25}]
 set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" $test_x [expr {$test_x + $test_span}]] -group -order
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance $pin_pitch
 
+# pins of an earlier floorplan
+# The pin placer chooses slots by the netlist's connections, so a changed netlist can move a pin
+# within its region. A release whose pins are frozen names the earlier floorplan's DEF in the make
+# variable PIN_REFERENCE, and each pin then takes the layer and box that it has there. A pin missing
+# on either side, a pin of more than one box, an orientation other than N or a line of the PINS
+# section that isn't read stops the stage.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $def_file]
+    set in_pins 0
+    set pins {}
+    set name ""
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;$} $line -> units]} {
+            if {$units != [$block getDbUnitsPerMicron]} {
+                error "copy_pins: $def_file has $units units a micron, the block [$block getDbUnitsPerMicron]"
+            }
+        } elseif {[regexp {^PINS \d+ ;$} $line]} {
+            set in_pins 1
+        } elseif {$line eq "END PINS"} {
+            set in_pins 0
+        } elseif {!$in_pins} {
+            continue
+        } elseif {[regexp {^- (\S+) \+ NET \S+ .*$} $line -> name]} {
+            if {[dict exists $pins $name]} { error "copy_pins: $name twice in $def_file" }
+            dict set pins $name {}
+        } elseif {$line eq "+ PORT"} {
+        } elseif {[regexp {^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x1 y1 x2 y2]} {
+            if {[dict get $pins $name] ne ""} { error "copy_pins: $name has more than one box in $def_file" }
+            dict set pins $name [list $layer $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$} $line -> - x y orient]} {
+            if {$orient ne "N"} { error "copy_pins: $name is placed $orient in $def_file" }
+            lassign [dict get $pins $name] layer x1 y1 x2 y2
+            dict set pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        } else {
+            error "copy_pins: line not read in the PINS section of $def_file: $line"
+        }
+    }
+    close $channel
+    set names [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
+    if {$names ne [lsort [dict keys $pins]]} {
+        error "copy_pins: the pins of $def_file differ from the block's"
+    }
+    set moved 0
+    dict for {name entry} $pins {
+        lassign $entry layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL" || $layer eq ""} { error "copy_pins: no layer $layer_name for $name" }
+        set bterm [$block findBTerm $name]
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1} { error "copy_pins: $name has [llength $bpins] pins in the block" }
+        set bpin [lindex $bpins 0]
+        set box [lindex [$bpin getBoxes] 0]
+        if {[llength [$bpin getBoxes]] != 1} { error "copy_pins: $name has more than one box in the block" }
+        if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $entry} {
+            set unit [expr {double([$block getDbUnitsPerMicron])}]
+            puts [format "pin %s moved from %s %.3f %.3f to %s %.3f %.3f" $name [[$box getTechLayer] getName] \
+                [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] $layer_name [expr {$x1 / $unit}] [expr {$y1 / $unit}]]
+            incr moved
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+    }
+    puts "copied [dict size $pins] pins from $def_file, $moved of them moved"
+}
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+    copy_pins $::env(PIN_REFERENCE)
+}
+
 # taps
 # The halo is cut out of the rows, which also keeps the placer out of it.
 tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo

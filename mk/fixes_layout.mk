@@ -36,9 +36,12 @@ FIXES_POWER := $(FIXES_BUILD)/power
 FIXES_SPARE := $(FIXES_BUILD)/spare
 FIXES_THREADS ?= 6
 FIXES_SETTINGS := flow/fixes_config.tcl
+# The pins stand where release 1.0's floorplan put them, which sign-off's frozen table compares.
+FIXES_PIN_REFERENCE := build/ric/floorplan.def
 fixes_views = $(addprefix -o ,$(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS))
 fixes_base_make = $(MAKE) --no-print-directory BUILD_DIR=$(FIXES_BUILD) RTL_FILES="$(FIXES_RTL)" MACRO_VIEWS=$(MACRO_VIEWS) \
-	SYNTH_THREADS=$(FIXES_THREADS) LAYOUT_THREADS=$(FIXES_THREADS) FLOW_SETTINGS=$(FIXES_SETTINGS) $(fixes_views)
+	SYNTH_THREADS=$(FIXES_THREADS) LAYOUT_THREADS=$(FIXES_THREADS) FLOW_SETTINGS=$(FIXES_SETTINGS) \
+	PIN_REFERENCE=$(FIXES_PIN_REFERENCE) $(fixes_views)
 fixes_chain_make = $(MAKE) --no-print-directory HASH_DIR=$(FIXES_BUILD)/hash LOG_DIR=$(FIXES_BUILD)/logs \
 	MACRO_VIEWS=$(MACRO_VIEWS) LAYOUT_THREADS=$(FIXES_THREADS) FLOW_SETTINGS=$(FIXES_SETTINGS) \
 	POWER_BUILD=$(FIXES_POWER) POWER_START=$(FIXES_BUILD)/final.odb SPARE_BUILD=$(FIXES_SPARE) \
@@ -49,10 +52,10 @@ $(FIXES_SPARE)/final.gds: private BUILD_DIR := $(FIXES_SPARE)
 fixes-synth: $(FIXES_TREE)/applied $(MACRO_LIBS) $(MACRO_FAST_LIBS) $(MACRO_LEFS)
 	@$(fixes_base_make) $(FIXES_BUILD)/synth.v
 
-fixes-place: fixes-synth
+fixes-place: fixes-synth floorplan
 	@$(fixes_base_make) $(FIXES_BUILD)/placed.odb
 
-fixes-final: fixes-synth
+fixes-final: fixes-synth floorplan
 	@$(fixes_base_make) $(FIXES_BUILD)/final.odb
 
 fixes-power: fixes-final
