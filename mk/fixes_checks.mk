@@ -60,9 +60,21 @@ fixes-spare-check:
 # Release 1.0's and 1.3's bad inputs, on release 1.6's layouts and patched RTL. The X check's and the
 # gate rules' faults are patched into a copy of the patched RTL.
 FIXES_TESTS := test-fixes-floorplan-check test-fixes-scan-check test-fixes-xprop-check test-fixes-gates-check \
-	test-fixes-clock-reports test-fixes-equivalence-check test-fixes-spare-check
+	test-fixes-clock-reports test-fixes-equivalence-check test-fixes-spare-check test-fixes-pin-copy
 .PHONY: fixes-tests $(FIXES_TESTS)
 fixes-tests: $(FIXES_TESTS)
+
+# The floorplan stage must stop when the reference floorplan lacks one of the block's pins.
+test-fixes-pin-copy: private BUILD_DIR := $(FIXES_CHECK_DIR)/pin_copy
+test-fixes-pin-copy: fixes-synth floorplan
+	@rm -rf $(BUILD_DIR) && mkdir -p $(BUILD_DIR)
+	@python3 tests/cases/def_without_pin.py $(FIXES_PIN_REFERENCE) clk $(BUILD_DIR)/reference.def
+	@if NETLIST=$(FIXES_BUILD)/synth.v PIN_REFERENCE=$(BUILD_DIR)/reference.def FLOW_SETTINGS=$(FIXES_SETTINGS) \
+		$(call layout_command,flow/floorplan.tcl) > $(BUILD_DIR)/floorplan.log 2>&1; then \
+		echo "the floorplan stage took a reference without clk"; exit 1; fi
+	@grep -q "copy_pins: the pins of $(BUILD_DIR)/reference.def differ from the block's" $(BUILD_DIR)/floorplan.log \
+		|| { tail -3 $(BUILD_DIR)/floorplan.log; echo "the floorplan stage failed for another reason"; exit 1; }
+	@echo "the floorplan stage refuses a reference without clk"
 
 test-fixes-floorplan-check:
 	@$(fixes_base_make) -o $(FIXES_BUILD)/placed.odb test-floorplan-check
