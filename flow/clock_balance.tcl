@@ -110,6 +110,9 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 
 # timing on the extracted routes
 extract slow
+if {$balance_repair_design} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

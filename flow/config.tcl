@@ -124,6 +124,8 @@ set pad_buffer sky130_fd_sc_hd__clkbuf_2
 set pad_least 0.15
 set pad_share 0.75
 set pad_rounds 3
+# repair_design on the extracted routes before the last timing repair
+set balance_repair_design 0
 
 # timing repair after the tree
 set hold_margin 0.1

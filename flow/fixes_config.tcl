@@ -20,6 +20,12 @@ set apb_region {250.0 10.88 360.0 74.88}
 # its internal energy an edge (0.016 against 0.026 pJ).
 set pad_buffer sky130_fd_sc_hd__clkbuf_1
 
+# The last repair of the placed design judged slews on estimated wires, and one data net, an
+# xnor2_1 driving two loads 21 and 33 um away, reached 0.754 ns at the slow corner once routed, over
+# the 0.75 ns limit. The balance stage repairs slew and capacitance on the extracted routes, with
+# the placement's margins, before its timing repair.
+set balance_repair_design 1
+
 # power balance
 # The resize keeps each cell's lower-left corner, so the room that a smaller leaf frees lies on the
 # side away from its feed, and a pad legalized there puts the leaf between the feed's driver and the
