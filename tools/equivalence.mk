@@ -18,8 +18,9 @@ $(EQUIV_DIR)/$(EQUIV_STAGE).v: $(EQUIV_DATABASE) tests/scan/write_netlist.tcl
 check-equivalence: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	@$(call equivalence_command,$(EQUIV_NETLIST),$(BUILD_DIR)/synth.v,$(EQUIV_DIR)/$(EQUIV_STAGE))
 
-# Each damaged netlist must fail its own job, with the damaged instance among the suspects: a gate
-# and a clock gate copy in the layout netlist, and a gate in the synthesized one.
+# Each damaged netlist must be found not equivalent in its own job, with the damaged instance among
+# the suspects of the job whose log the verdict names: a gate and a clock gate copy in the layout
+# netlist, and a gate in the synthesized one.
 test-equivalence-check: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	@for fault in $(EQUIV_FAULTS); do \
 		netlist=$(EQUIV_NETLIST); synth=$(BUILD_DIR)/synth.v; \
@@ -34,9 +35,9 @@ test-equivalence-check: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 			echo "the equivalence check missed the $$fault fault ($$instance)"; exit 1; \
 		fi; \
 		grep "^FAIL" $(EQUIV_DIR)/$$fault.log; \
-		if ! grep -q "^FAIL equivalence: $$job job" $(EQUIV_DIR)/$$fault.log \
-			|| ! grep -qF "suspect: $$instance " $(EQUIV_DIR)/$$fault/$$job/run.log; then \
-			echo "the $$fault fault failed for another reason than $$instance"; exit 1; \
+		log=$$(sed -n "s/^FAIL equivalence: $$job job, not equivalent, exit 1 (log \(.*\))$$/\1/p" $(EQUIV_DIR)/$$fault.log); \
+		if [ -z "$$log" ] || ! grep -qF "suspect: $$instance " "$$log"; then \
+			echo "the $$fault fault was not found not equivalent with $$instance among the suspects"; exit 1; \
 		fi; \
 	done; echo "the equivalence check rejects every fault: $(EQUIV_FAULTS)"
 

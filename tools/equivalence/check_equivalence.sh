@@ -39,7 +39,7 @@ run_job() {
   (cd "$FOLDER/$1" && timeout $((BUDGET + 120)) eqcheck --config job.yaml > run.log 2>&1)
   status=$?
   end=$(date +%s)
-  grep -E 'Verdict|Found difference|diagnosis: (points|suspect)' "$FOLDER/$1/run.log" \
+  grep -E 'Verdict|Found difference:|diagnosis: (points|suspect)' "$FOLDER/$1/run.log" \
     | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /'"$1"': /' | head -12
   echo "$1: $((end - start)) s"
 }
@@ -137,6 +137,22 @@ if [ $layout_status = 2 ] && grep -q "INCONCLUSIVE: unmatched-registers" "$layou
   if [ $status = 1 ]; then
     layout_status=1
     layout_log=$FOLDER/confirm/run.log
+  fi
+fi
+
+# clock gates read as enables
+# Where the confirmation gives no answer either, the layout job runs again with each library clock
+# gate read as the enable of its flip-flops, so that no flip-flop rests on a copy without a partner.
+# Only its exit 1 counts. A pass under that reading says less, and the layout job's exit 2 stands.
+if [ $layout_status = 2 ] && grep -q "INCONCLUSIVE: unmatched-registers" "$layout_log"; then
+  mkdir -p "$FOLDER/enables" || exit 1
+  sed -e "s|'in/|'$FOLDER/layout/in/|" -e '/^cloned_gates:/a\
+clock_gates: as_enables' "$FOLDER/layout/job.yaml" > "$FOLDER/enables/job.yaml" || exit 1
+  grep -q "^clock_gates: as_enables" "$FOLDER/enables/job.yaml" || fail "no job file for the enables job"
+  run_job enables
+  if [ $status = 1 ]; then
+    layout_status=1
+    layout_log=$FOLDER/enables/run.log
   fi
 fi
 judge layout $layout_status "$layout_log"
