@@ -164,6 +164,8 @@ ci-fixes-checks: ci-fixes-flow
 FIXES_UNIT_DIR := build/unit_fixes
 FIXES_UNIT_TARGETS := cdc cdc-fault packer-stress packer-stress-faults coder-segments coder-segments-fault \
 	packetizer-next packetizer-next5 packetizer-next-fault
+# answers to sign-off's mutant survivors on release 1.6's RTL
+FIXES_UNIT_TARGETS += mutant-packer-94 mutant-packer-99 mutant-packetizer-record mutant-coder-restart
 .PHONY: fixes-unit
 fixes-unit: $(FIXES_TREE)/applied
 	$(MAKE) -C tests/unit $(FIXES_UNIT_TARGETS) RTL=$(abspath $(FIXES_TREE))/rtl BUILD=$(abspath $(FIXES_UNIT_DIR))

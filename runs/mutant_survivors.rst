@@ -70,3 +70,48 @@ test-packer-queue-check`` gives the proof a copy that writes entry 1 instead, wh
 held entry, and the proof fails from reset at step 9, on one of its queue entry checks. The proof
 leaves out the packer's and coder's own assertions, which need the rest of the lane, so its inputs
 are looser than in the block.
+
+Release 1.6
+-----------
+
+On release 1.6's RTL the whole sign-off at 4658b15 drew survivors 5, 14, 90, 94, 99 and 101 and passed its bars with them. Mutant 108 was not drawn on this RTL, and its proof still runs on release 1.5's packer only. Mutants 14 and 90 keep the answers above, which were not redone for the mended lane. The four new survivors change what their module gives at its ports, so each is answered by a unit bench run that fails on a copy of the RTL with the mutation, written as a patch among the test cases. ``make fixes-unit`` runs the four answers, and the same benches pass on the RTL.
+
+========  ==============================================================  ==============================================
+Mutant    Change                                                          Answer
+========  ==============================================================  ==============================================
+5         the packetizer's record_valid[1] inverted in every cycle that   packetizer bench, ``mutant-packetizer-record``
+          takes no firing
+94        a segment's last word pushed with the word queue full           packer stress bench, ``mutant-packer-94``
+99        a close that leaves the segment's waiting clears out            packer stress bench, ``mutant-packer-99``
+101       a coder's copy C kept valid when a restart sample loads W       coder bench, ``mutant-coder-restart``
+========  ==============================================================  ==============================================
+
+Mutant 5
+~~~~~~~~
+
+record_valid marks a buffer whose firing flags the input stage has delivered, and firing_ready is low while the record of the buffer that takes the next firing is valid. The mutant inverts record_valid[1] in every cycle that takes no firing. While buffer 1's packet waits, firing_ready then rises every other cycle, and the next firing for buffer 1 replaces the flags of the packet still in it. The packetizer bench offers each firing 0 to 200 cycles after the one before and stalls the MAC for up to 3,000 cycles, so firings run ahead of packets. On the mutant, firing 17 is taken while packet 15 still waits in buffer 1, and the bench stops at that packet's header, which carries firing 17's restart flag::
+
+   word 3183 is 52490104, expected 52490004
+
+Mutant 94
+~~~~~~~~~
+
+The packer pushes a segment's last word only when the word queue of two has room. The mutant pushes it regardless. With the write granted the queue pops in the same cycle, so only the timing of final_valid changes. With the write refused, the last word overwrites the oldest word of the full queue, and the segment closes with words unwritten. The stress bench reaches this in its phase with writes held back::
+
+   segment 3220 word 0 never written
+
+Mutant 99
+~~~~~~~~~
+
+A segment closes only when none of its words or clears is left (specification, Byte packer). The mutant drops the clears from that condition, so a segment closes while a carry's zero words still wait in the clear stack, and they are written after the close into the next segment. With every write granted, segment 153 closed with a clear of words 49 to 76 waiting::
+
+   segment 153 word 50: ffffffff, expected 00000000
+
+Mutant 101
+~~~~~~~~~~
+
+A restart clears C's valid flag in the cycle in which the restart sample loads W (specification, State memory access), so the sample after a restart never takes the word of the sample before it. The mutant leaves the flag set, and a sample after a restart that has the context of the sample before the restart, but not the restart sample's, takes that stale word. The coder bench's vectors of seeds 1 to 3 hold no such sample; seed 16 holds one (sample 208, the second of segment 11). With seed 16 the bench passes on the RTL and stops on the mutant::
+
+   segment 11 word 0: 00f8027a, expected 00a8027a
+
+Each kind of target was seen to fail when its bench misses the mutant: mutant 94's target given a patch that only edits a comment stopped with "the packer stress bench missed mutant 94", mutant 5's given the same kind of patch stopped with "the packetizer bench missed mutant 5", and mutant 101's with the vectors of seed 1 stopped with "the coder bench missed mutant 101". Why sign-off's own bench misses these four was not looked into; its runs of them were recorded as survivors without a failing run.

@@ -140,3 +140,76 @@ packetizer-next-fault:
 	fi
 	grep -m 1 "is [0-9a-f]*, expected" $(BUILD)/packetizer_next_fault/run.log \
 	  || { tail -3 $(BUILD)/packetizer_next_fault/run.log; echo "the packetizer bench failed for another reason"; exit 1; }
+
+# answers to sign-off's mutant survivors on release 1.6
+.PHONY: mutant-packetizer-record mutant-coder-restart
+
+# Mutant 5 inverts record_valid[1] in every cycle that takes no firing, so buffer 1 takes a firing
+# while its packet still waits, and that packet goes out with the later firing's flags. The
+# packetizer bench must fail on it at a header word. packetizer-next is the same run on the real RTL.
+mutant-packetizer-record:
+	rm -rf $(BUILD)/mutant_packetizer_record
+	mkdir -p $(BUILD)/mutant_packetizer_record/rtl
+	cp $(RTL)/ric_packetizer.sv $(BUILD)/mutant_packetizer_record/rtl/
+	patch -s -p1 -d $(BUILD)/mutant_packetizer_record < $(ROOT)/tests/cases/mutant_5_record_valid_flipped.patch
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BUILD)/mutant_packetizer_record/obj \
+	  --top-module ric_packetizer_next_tb -GSEED=$(SEED) \
+	  $(PACKETIZER_FILES) $(BUILD)/mutant_packetizer_record/rtl/ric_packetizer.sv ric_packetizer_next_tb.sv
+	if $(BUILD)/mutant_packetizer_record/obj/Vric_packetizer_next_tb +verilator+seed+$(SEED) \
+	  > $(BUILD)/mutant_packetizer_record/run.log 2>&1; then \
+	  echo "the packetizer bench missed mutant 5"; exit 1; \
+	fi
+	grep -m 1 "is 5249[0-9a-f]*, expected 5249" $(BUILD)/mutant_packetizer_record/run.log \
+	  || { tail -3 $(BUILD)/mutant_packetizer_record/run.log; echo "the packetizer bench failed mutant 5 for another reason"; exit 1; }
+
+# Mutant 101 leaves C valid when a restart sample loads W, so the next sample takes the word of the
+# sample before the restart if it has that context. The coder vectors of seed 16 hold such a sample
+# (sample 208, in segment 11), which no seed of CODER_SEEDS does. The bench must pass them on the real
+# RTL and fail them on the mutant.
+MUTANT_CODER_SEED := 16
+
+mutant-coder-restart:
+	rm -rf $(BUILD)/mutant_coder_restart
+	mkdir -p $(BUILD)/mutant_coder_restart/rtl
+	cp $(RTL)/ric_coder.sv $(BUILD)/mutant_coder_restart/rtl/
+	patch -s -p1 -d $(BUILD)/mutant_coder_restart < $(ROOT)/tests/cases/mutant_101_copy_kept_at_restart.patch
+	python3 ric_coder_vectors.py --seed $(MUTANT_CODER_SEED) --out $(BUILD)/mutant_coder_restart/vectors
+
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/mutant_coder_restart/real --top-module ric_coder_segments_tb \
+	  $(RTL)/ric_prob_pkg.sv $(RTL)/ric_coder.sv $(RTL)/ric_packer.sv ric_coder_segments_tb.sv
+	$(BUILD)/mutant_coder_restart/real/Vric_coder_segments_tb +vectors=$(BUILD)/mutant_coder_restart/vectors \
+	  +verilator+seed+$(MUTANT_CODER_SEED)
+
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/mutant_coder_restart/mutant --top-module ric_coder_segments_tb \
+	  $(RTL)/ric_prob_pkg.sv $(BUILD)/mutant_coder_restart/rtl/ric_coder.sv $(RTL)/ric_packer.sv ric_coder_segments_tb.sv
+	if $(BUILD)/mutant_coder_restart/mutant/Vric_coder_segments_tb +vectors=$(BUILD)/mutant_coder_restart/vectors \
+	  +verilator+seed+$(MUTANT_CODER_SEED) > $(BUILD)/mutant_coder_restart/run.log 2>&1; then \
+	  echo "the coder bench missed mutant 101"; exit 1; \
+	fi
+	grep -m 1 "segment [0-9]* word [0-9]*: [0-9a-f]*, expected" $(BUILD)/mutant_coder_restart/run.log \
+	  || { tail -3 $(BUILD)/mutant_coder_restart/run.log; echo "the coder bench failed mutant 101 for another reason"; exit 1; }
+
+# Mutant 94 pushes the last word of a segment into a full word queue while a write is refused, and
+# mutant 99 closes a segment with its clears still waiting. The packer stress bench passes on the real
+# RTL (packer-stress) and must fail on each mutant, in its held-write phase and in phase 0.
+.PHONY: mutant-packer mutant-packer-94 mutant-packer-99
+MUTANT_PACKER_PATCH_94 := mutant_94_final_push_no_room
+MUTANT_PACKER_PATCH_99 := mutant_99_old_clears_ignored
+MUTANT_PACKER_ERROR_94 := segment [0-9]* word [0-9]* never written
+MUTANT_PACKER_ERROR_99 := segment [0-9]* word [0-9]*: ffffffff, expected 00000000
+
+mutant-packer: mutant-packer-94 mutant-packer-99
+
+mutant-packer-94 mutant-packer-99: mutant-packer-%:
+	rm -rf $(BUILD)/mutant_packer_$*
+	mkdir -p $(BUILD)/mutant_packer_$*/rtl
+	cp $(RTL)/ric_packer.sv $(BUILD)/mutant_packer_$*/rtl/
+	patch -s -p1 -d $(BUILD)/mutant_packer_$* < $(ROOT)/tests/cases/$(MUTANT_PACKER_PATCH_$*).patch
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --Mdir $(BUILD)/mutant_packer_$*/obj --top-module ric_packer_stress_tb -GSEED=$(SEED) \
+	  $(BUILD)/mutant_packer_$*/rtl/ric_packer.sv ric_packer_stress_tb.sv
+	if $(BUILD)/mutant_packer_$*/obj/Vric_packer_stress_tb +verilator+seed+$(SEED) \
+	  > $(BUILD)/mutant_packer_$*/run.log 2>&1; then \
+	  echo "the packer stress bench missed mutant $*"; exit 1; \
+	fi
+	grep -m 1 "$(MUTANT_PACKER_ERROR_$*)" $(BUILD)/mutant_packer_$*/run.log \
+	  || { tail -3 $(BUILD)/mutant_packer_$*/run.log; echo "the packer stress bench failed mutant $* for another reason"; exit 1; }
