@@ -14,6 +14,21 @@ set place_power_worth 1.0
 # they fill about half of the sites, and their logic around it.
 set apb_region {250.0 10.88 360.0 74.88}
 
+# clock tree
+# Lane 0's registers spread from x 700 to 2,080 um, west of the trunk's end. Cut in two parts, its
+# western branch stood on the trunk 340 um south of its groups and drove six of them up to the north
+# row's macro clock pins, and its latest register was clocked 3.496 ns after the port at the slow
+# corner. Cut in three, the middle part gets a branch of its own near its groups, lane 0's latest
+# register takes 3.359 ns and the skew falls from 0.530 to 0.381 ns.
+set clock_clusters {
+    lane0 {g_lane\[0\].*} 3
+    lane1 {g_lane\[1\].*} 2
+    lane2 {g_lane\[2\].*} 2
+    lane3 {g_lane\[3\].*} 2
+    input {u_input.*} 3
+    packetizer {u_packetizer.*} 3
+}
+
 # clock balance
 # A pad only delays a leaf: it drives one leaf input and a few microns of wire. There clkbuf_1 gives
 # the delay of clkbuf_2 (0.12 against 0.12 to 0.13 ns at the typical corner for 6 fF) for 62% of
