@@ -1724,9 +1724,15 @@ Release 1.0's stages lay out the patched RTL from synthesis to the finish stage 
    * - apb_region
      - global placement
      - (250.0, 10.88) to (360.0, 74.88) um. The 143 pclk registers are placed beside the APB pins, since placement drew some of them 600 to 900 um into the core, the pclk tree's upper nets passed 150 ps at the typical corner and no pclk leaf input kept room for a spare flop. The region guides global placement alone.
+   * - clock_clusters
+     - clock tree
+     - lane 0 in three parts, the other modules as in release 1.0. Lane 0's registers spread from x 700 to 2,080 um, and with two parts its western branch stood on the trunk 340 um south of its groups, so its latest register reached 3.496 ns of insertion.
    * - pad_buffer
      - clock balance
      - clkbuf_1. A pad only delays one leaf input, and clkbuf_1 gives clkbuf_2's delay for 62% of its energy an edge.
+   * - balance_repair_design
+     - clock balance
+     - 1. Slew and capacitance are repaired on the extracted routes before the last timing repair, with the placement's margins, since one data net judged on estimated wires reached 0.754 ns at the slow corner once routed.
    * - pad_in_leaf_place
      - power balance
      - 1. A pad stands against its leaf's input, so that the feed does not cross the leaf on met1.
@@ -1739,6 +1745,11 @@ Release 1.0's stages lay out the patched RTL from synthesis to the finish stage 
    * - eco_reroute_reach
      - clock spacing
      - 3 um. A clock net routed again among held wires can keep a single-width piece far from any cell, so the nets within five met3 tracks are routed again with it.
+   * - eco_supply_keep
+     - clock spacing
+     - 0.6 um. The router can leave a clock wire closer than its double spacing to a supply via's met3 pad and repeat the fault when routed again, so that place is kept free for the clock net's route alone.
+
+The floorplan stage places the pins from the netlist's connections, so a changed netlist can move a pin within its region. Release 1.6's make run names release 1.0's floorplan DEF in PIN_REFERENCE, and the floorplan stage gives every signal pin the layer and box that it has there. The stage stops if a pin is missing on either side or the reference can't be read.
 
 The ECO scripts and patches of releases 1.1, 1.4 and 1.5, and the chain that built releases 1.0 to 1.5 one on another, stay in the tree but are no longer part of ``make signoff``, ``make handoff`` or CI. They ran at commit 74045e5.
 
