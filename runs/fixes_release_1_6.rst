@@ -121,6 +121,57 @@ Release 1.0's floorplan stage places the west pins from the netlist, and the one
 
 ``make signoff SIGNOFF_FLAGS="--release --record"`` in the fresh clone stopped after 10 minutes: the sign-off command refuses a record in a release run ("CI and releases compare figures with the record; write it in a run of your own").
 
+Pins, the last slew and lane 0's tree
+-------------------------------------
+
+Three runs after 908ab3d closed the layout. Each was a whole sign-off in the working tree (build/signoff/ric_fixes) with the project's checks beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Result
+   * - 03c4c7d
+     - the floorplan stage copies release 1.0's pins (PIN_REFERENCE)
+     - frozen pins pass; 94.721 mW; clk insertion 3.494 ns; electrical fails on 3 pins of one net at 0.7537 ns against 0.75
+   * - 4658b15
+     - repair_design on the extracted routes in the balance stage (balance_repair_design)
+     - SIGNOFF OPEN, 30 passed, record open; 94.733 mW, setup +0.804 ns, hold +0.135 ns; clk insertion 3.496 ns, skew 0.530 ns
+   * - 4a499d1
+     - lane 0's registers in three clusters (clock_clusters)
+     - SIGNOFF OPEN, 30 passed, record open; 94.808 mW, setup +0.683 ns, hold +0.131 ns; clk insertion 3.359 ns, skew 0.381 ns
+
+The pin placer chooses slots from the netlist's connections, and the status crossing's last flop moved clk and rst_n one pitch. The floorplan stage now gives every signal pin the layer and box of release 1.0's floorplan DEF and logs what it moved::
+
+   pin clk moved from met3 0.000 52.550 to met3 0.000 55.950
+   pin rst_n moved from met3 0.000 55.950 to met3 0.000 59.350
+   copied 213 pins from build/ric/floorplan.def, 2 of them moved
+
+``make test-fixes-pin-copy`` gives the stage a reference without clk and sees it stop. The slew fault was an xnor2_1 (_24836_) driving an xor2_1 21 um away and a buffer 33 um away. The flow's own final report had it at 0.75 ns too, and the last repair of slew had run on estimated wires before routing. The balance stage's repair on the extracted routes found two such nets and buffered them, and electrical then passed with no pin over.
+
+With the pins copied, lane 0's clk insertion came out at 3.494 and 3.496 ns, inside the limit by 4 to 6 ps, with its latest register behind this path at the slow corner::
+
+   clk_root/A                     clkbuf_16   (  25.3,   57.1)  0.050 ns
+   clk_trunk_1/A                  clkbuf_16   ( 676.2,  503.2)  0.473 ns  fanout 15
+   clk_branch_lane0_1/A           clkbuf_16   (1121.5,  764.3)  1.171 ns  fanout 7
+   clk_group_lane0_1_1/A          clkbuf_16   ( 880.4, 1098.9)  1.985 ns  fanout 18
+   u_cell_clone_7/CLK             sdlclkp_1   ( 814.7, 1082.6)  2.690 ns
+   clkbuf_0__00451__clone_7/A     clkbuf_8    ( 815.1, 1077.1)  3.100 ns  fanout 21
+   context_valid[104]/CLK                     ( 797.2, 1107.0)  3.494 ns
+
+The base run's final layout already had 3.483 ns, so the power stages added only 13 ps. Lane 0's registers spread from x 700 to 2,080 um, and its western branch stood on the trunk 340 um south of its groups, one of which drove the north row's macro clock pins. A trial in a copy of the build folder cut lane 0 into three clusters, which gave the middle part a branch of its own. The committed setting then gave a final DEF with the same digest as the trial (19da75e7...)::
+
+   clk: 6018 sinks (11 macro clock pins), latency min 2.978 max 3.359 mean 3.110 ns, skew 0.381 ns
+   PASS clk slow insertion delay: 3.359 ns, limit 3.50
+   PASS clk slow skew: 0.381 ns, limit 0.60
+
+The extra branch and groups cost 0.075 mW, which leaves 0.192 mW below the 95.0 mW goal, and setup slack fell by 0.12 ns to +0.683 ns.
+
+The equivalence check's bad-input test had ended with no answer on the gate and clone faults. The 267 registers without a partner are all clock gate copies, and the confirmation without cloned gates found no trace within its time. A third job reads every library clock gate as the enable of its flip-flops, and only its not-equivalent verdict counts. It found both faults and named each, and the unfaulted netlist still passes in the layout job.
+
+The same sign-off at 4658b15 drew four new mutant survivors, 5, 94, 99 and 101. Each now has a unit bench run that fails on the mutated RTL (run record Answers to the mutant survivors, Release 1.6).
+
 Not checked
 -----------
 

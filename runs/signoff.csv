@@ -44,6 +44,27 @@ ric_error,setup_slack_ns,0.697661
 ric_error,synth_cells,25519
 ric_error,timed_endpoints,30071
 ric_error,wire_length_um,1.55528e+06
+ric_fixes,bench_cycles,12482
+ric_fixes,bench_lane_rate_excess_cycles,5
+ric_fixes,bench_lane_rate_limit_cycles,1026
+ric_fixes,bench_lane_rate_longest_crc_cycles,1032
+ric_fixes,bench_lane_rate_longest_cycles,1029
+ric_fixes,bench_lane_rate_mean_cycles,1026
+ric_fixes,bench_throughput_msps,19.69
+ric_fixes,bench_workload_random_end_ns,159603
+ric_fixes,cell_area_um2,385823
+ric_fixes,core_area_um2,4.86826e+06
+ric_fixes,die_area_um2,4.95628e+06
+ric_fixes,excepted_endpoints,5812
+ric_fixes,exceptions,12
+ric_fixes,hold_slack_ns,0.131285
+ric_fixes,max_delays_ns,12.5
+ric_fixes,period_ns,12.5
+ric_fixes,power_mw,94.8084
+ric_fixes,setup_slack_ns,0.68315
+ric_fixes,synth_cells,28285
+ric_fixes,timed_endpoints,30925
+ric_fixes,wire_length_um,1.69534e+06
 ric_metal,bench_cycles,12516
 ric_metal,bench_throughput_msps,19.64
 ric_metal,cell_area_um2,360777

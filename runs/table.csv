@@ -53,3 +53,7 @@ fixes_closure_11,signoff,0.792,0.000,0.126,0,0,4868257,"full: FAIL gatesim (regi
 fixes_status_loaded,eco,,,,0,0,,"base clock spacing stage: 1 fault to a VDD via pad left after 20 rounds; cleared in round 13 with a 0.6 um routing obstruction for that route",fixes_release_1_6.rst
 fixes_908ab3d,final,,,,0,0,,"project checks: clk insertion 3.937 ns and skew 0.814 ns (lane 0) fail, chain trace stops at a repair inverter pair; same in a fresh clone; release run refused --record",fixes_release_1_6.rst
 fixes_dev_908ab3d,signoff,0.303,0.000,0.140,0,0,4868257,"full: FAIL frozen (clk and rst_n moved 3.4 um), goals (95.852 mW) and record; gatesim passes",fixes_release_1_6.rst
+fixes_dev_03c4c7d,signoff,0.815,0.000,0.140,0,0,4868257,"full: FAIL electrical (3 pins of one net at 0.7537 ns) and record; pins copied from release 1.0, frozen passes; 94.721 mW; clk insertion 3.494 ns",fixes_release_1_6.rst
+fixes_dev_4658b15,signoff,0.804,0.000,0.135,0,0,4868257,"full: OPEN record only, 30 passed; 94.733 mW; clk insertion 3.496 ns, skew 0.530 ns",fixes_release_1_6.rst
+fixes_trial_lane0_three,spare final,0.414,0.000,0.126,0,0,,"trial copy: lane 0 in three clusters, clk insertion 3.359 ns, skew 0.381 ns; same final DEF as 4a499d1",fixes_release_1_6.rst
+fixes_dev_4a499d1,signoff,0.683,0.000,0.131,0,0,4868257,"full: OPEN record only, 30 passed; 94.808 mW; clk insertion 3.359 ns, skew 0.381 ns",fixes_release_1_6.rst
