@@ -118,7 +118,7 @@ Release 1.6 mends three faults of release 1.5's RTL. Registers, ID (0x52494304),
 
 Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 (specification, Release 1.6), so every mask changes. Sign-off holds its pins, pin order and outline to release 1.0's floorplan, which releases 1.1 to 1.5 kept, so the abstract's pins and outline are those of earlier releases. The netlists, parasitics, Liberty and timing views, scan chains and spare clusters are new. Test patterns and spare change lists of earlier releases do not apply. The SDC files are unchanged.
 
-``make handoff`` writes release 1.6's views into ``build/ric_fixes/spare/handoff/`` with the spare report, and reads them back with the checks described below. Release 1.6 is not signed off yet, and its views have not been handed over; its state is in the README and its figures so far in the run record Release 1.6 mends and layout.
+``make handoff`` writes release 1.6's views into ``build/ric_fixes/spare/handoff/`` with the spare report, and reads them back with the checks described below. The release run at 8b39d38 wrote and read them back, and their digests are in the run record Release 1.6. The scan chains are eight, seven of clk with 858 or 859 flops and one of pclk with 143, and the 70 spare clusters have 1,120 cells, none in use.
 
 Views
 -----

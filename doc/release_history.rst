@@ -825,21 +825,67 @@ Weaknesses of release 1.5:
 Release 1.6
 -----------
 
-Release 1.6 is not released yet. It mends three faults of release 1.5's RTL (specification, Release 1.6). A write of CTRL.ENABLE 0 now applies whole to the first firing that the input stage starts after the core holds it. The packer writes every byte at its place at once and clears carried runs in the background, so a lane codes a firing in at most 1,026 cycles (834 with five lanes) whenever its writes are granted. The core holds its status bus 96 clk cycles after rst_n, so a capture cut by the reset ends before the bus changes, and the first status transfer after a core reset carries no change flag. Registers, ID, ports and pins are release 1.5's. The RTL and testbench changes are the patches ``eco/fixes_*.patch``, applied by ``make fixes-tree`` after those of releases 1.1, 1.4 and 1.5.
+Release 1.6 mends three faults of release 1.5's RTL (specification, Release 1.6). A write of CTRL.ENABLE 0 now applies whole to the first firing that the input stage starts after the core holds it. The packer writes every byte at its place at once and clears carried runs in the background, so a lane codes a firing in at most 1,026 cycles (834 with five lanes) whenever its writes are granted. The core holds its status bus 96 clk cycles after rst_n, so a capture cut by the reset ends before the bus changes, and the first status transfer after a core reset carries no change flag. Registers, ID, ports and pins are release 1.5's. The RTL and testbench changes are the patches ``eco/fixes_*.patch``, applied by ``make fixes-tree`` after those of releases 1.1, 1.4 and 1.5.
 
 Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 and release 1.6's settings, in ``build/ric_fixes``, so every mask changes. Its configuration ``signoff/ric_fixes.toml`` holds pins, pin order and outline to release 1.0's floorplan and power to at most 95.0 mW. ``make signoff``, ``make handoff`` and CI now build and judge release 1.6 alone. The ECO scripts and patches of releases 1.1 to 1.5 and the chain that built releases 1.0 to 1.5 stay in the tree, outside those targets; they ran at ``74045e5``, where the release run of release 1.5 built and signed off all six.
 
-Its state at ``908ab3d`` is in the README and ``signoff/pending``. The whole sign-off of the layout before the status crossing's last flop (run record Release 1.6 mends and layout, run 11) passed 29 checks and failed gatesim, which that flop mends, and record; the layout at ``908ab3d`` misses the project's clk insertion and skew limits in lane 0 (3.937 and 0.814 ns against 3.5 and 0.6), the equivalence check's bad-input test ends without an answer, and no release run has been made. ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of ``908ab3d`` stopped at the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and reproduced the same project check results as the working tree.
+The floorplan stage gives every signal pin the layer and box of release 1.0's floorplan, since the pin placer had moved clk and rst_n by one pitch on the changed netlist. The balance stage repairs slew and capacitance on the extracted routes, and lane 0's registers are cut into three clock clusters, which took its latest register from 3.496 to 3.359 ns of insertion (run record Release 1.6 mends and layout). The record run at ``b6594a4`` wrote ric_fixes's figures, and the release run at ``8b39d38`` passed in a fresh clone beside the locked limits (run record Release 1.6).
 
 Results
 ~~~~~~~
 
-Results of release 1.6 wait for its record and release runs. The figures measured so far, with the runs that made them, are in the run record Release 1.6 mends and layout.
+Timing at ss_100C_1v60 with OCV and aging for setup and at every corner for hold. Release 1.6's figures come from the record run at ``b6594a4``, its clock figures from the project's clock report of the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - setup slack
+     - +0.698 ns
+     - +0.683 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.150 ns
+     - +0.131 ns
+   * - clk insertion, slow corner
+     - 3.294 ns
+     - 3.359 ns
+   * - clk skew, slow and fast corner
+     - 0.409, 0.118 ns
+     - 0.381, 0.139 ns
+   * - pclk insertion and skew, slow corner
+     - 0.941, 0.036 ns
+     - 0.847, 0.011 ns
+   * - clock-pin slew, typical corner
+     - 137 ps
+     - 134 ps
+   * - static IR drop
+     - 0.345%
+     - 0.346%
+   * - power, workload
+     - 94.696 mW
+     - 94.808 mW (random scenes)
+   * - sustained rate
+     - 19.64 MS/s
+     - 19.69 MS/s (carried runs)
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.80%, 99.55%
+   * - mutants, all and control
+     - 29/30, 18/20
+     - 28/30, 16/20
+   * - placed cells
+     - 33,779
+     - 37,361
+   * - spare clusters, cells, in use
+     - 69, 1,104, 5
+     - 70, 1,120, 0
 
 Building and testing
 ~~~~~~~~~~~~~~~~~~~~
 
-``make fixes-gds`` builds release 1.6's layout, ``make fixes-checks`` runs the project's checks on it (supply sources, floorplan, scan, X, clock gate rules, clock reports, equivalence, spare check), ``make fixes-tests`` shows each of those checks failing on its bad input, and ``make fixes-unit`` runs the unit benches of the crossing, the packer and the packetizer on the patched RTL with their bad inputs. CI's three lanes run the sign-off command's lock, design, bench, coverage and mutants checks on ric_fixes, the model and unit tests with ``fixes-unit``, and the flow of the patched RTL through placement with its checks, the equivalence proof and the early sign-off run.
+``make fixes-gds`` builds release 1.6's layout, ``make fixes-checks`` runs the project's checks on it (supply sources, floorplan, scan, X, clock gate rules, clock reports, equivalence, spare check), ``make fixes-tests`` shows each of those checks failing on its bad input, and ``make fixes-unit`` runs the unit benches of the crossing, the packer and the packetizer on the patched RTL with their bad inputs and the answers to sign-off's mutant survivors. CI's three lanes run the sign-off command's lock, design, bench, coverage and mutants checks on ric_fixes, the model and unit tests with ``fixes-unit``, and the flow of the patched RTL through placement with its checks, the equivalence proof and the early sign-off run.
 
 Left out by the checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -848,7 +894,11 @@ Left out by the checks
 - A lane's 1,026 cycles hold when the packetizer grants the lane's writes. With four lanes writing at once the round-robin arbiter can refuse a write, and no bound is given for that case; the workload run measured 1,026.0 cycles a firing with the four lanes writing.
 - The testbench has no five-lane mode, so the 834-cycle figure rests on a five-lane build of the packer's own check (833.6 cycles), not on a committed test.
 - The lane gate and packer queue proofs of release 1.0 read the old packer's registers and were not redone for release 1.6; the clock gate rules are checked by simulation (``fixes-check-gates``).
+- The views of releases 1.0 to 1.5 were not rebuilt in release 1.6's release run.
 - The status hold of 96 cycles assumes a clk of 12.5 ns; a faster clk would need more cycles.
 - Release 1.6's settings change scripts of releases 1.0, 1.2 and 1.3 with defaults that keep their old values. Release 1.0's clock spacing stage gave the same DEF with the new script; the chain of releases 1.1 to 1.5 was not rebuilt with it.
 - ID is release 1.5's, so software cannot tell release 1.6 from release 1.5.
+- Lane 0's three clusters were chosen from one trial; the other modules keep release 1.0's parts.
+- Line coverage leaves 2 of 1,022 lines and branch coverage 2 of 441 branches of the patched RTL unreached, in the packer.
+- Sign-off's bench does not catch mutants 5, 94, 99 and 101; unit benches answer them, and why the block bench misses them was not looked into.
 - Earlier weaknesses that concern the layout as such (SRAM figures from typical-only views, no density check or metal fill, scan capture unproved, clock double spacing measured only by the project's report) stand.

@@ -57,3 +57,4 @@ fixes_dev_03c4c7d,signoff,0.815,0.000,0.140,0,0,4868257,"full: FAIL electrical (
 fixes_dev_4658b15,signoff,0.804,0.000,0.135,0,0,4868257,"full: OPEN record only, 30 passed; 94.733 mW; clk insertion 3.496 ns, skew 0.530 ns",fixes_release_1_6.rst
 fixes_trial_lane0_three,spare final,0.414,0.000,0.126,0,0,,"trial copy: lane 0 in three clusters, clk insertion 3.359 ns, skew 0.381 ns; same final DEF as 4a499d1",fixes_release_1_6.rst
 fixes_dev_4a499d1,signoff,0.683,0.000,0.131,0,0,4868257,"full: OPEN record only, 30 passed; 94.808 mW; clk insertion 3.359 ns, skew 0.381 ns",fixes_release_1_6.rst
+release_1_6_8b39d38,signoff,0.683,0.000,0.131,0,0,4868257,"full with release bars: PASS ric_fixes (31 passed), project checks, hand-off (31 PASS), 8 bad-input targets and unit benches in a fresh clone; CI 7.9 min",release_1_6.rst

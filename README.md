@@ -4,7 +4,7 @@ Raker-RIC is the lossless range-image compressor of an automotive lidar sensor c
 
 ![routed layout](doc/img/routed.png)
 
-The final layout of release 1.5 (`make error-picture-routed`), with the logic in the middle band between the two rows of SRAMs and the register file in the south strip.
+The final layout of release 1.6 (`make fixes-picture-routed`), with the logic in the middle band between the two rows of SRAMs and the APB registers by their pins on the south edge.
 
 ## Releases
 
@@ -16,57 +16,45 @@ The final layout of release 1.5 (`make error-picture-routed`), with the logic in
 | 1.3 | 1386478 | 68 clusters of spare cells in the base layers | run record Release 1.3 |
 | 1.4 | 41cff76 | write error on read-only registers, in metal only | run record Release 1.4 |
 | 1.5 | 74045e5 | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 |
-| 1.6 | not released | three RTL mends (a transfer applies at one firing start, a lane's 16 cycles a sample on carried runs, the status bus after a short rst_n), laid out as a new run of the patched RTL; not signed off | run record Release 1.6 mends and layout |
+| 1.6 | 8b39d38 | three RTL mends (a transfer applies at one firing start, a lane's 16 cycles a sample on carried runs, the status bus after a short rst_n), laid out as a new run of the patched RTL | run record Release 1.6 |
 
 Releases 1.1 to 1.5 are ECOs, each on the final database of the one before. Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 (specification, Release 1.6), and `make signoff`, `make handoff` and CI now build and judge it alone. The ECO scripts and patches of releases 1.1 to 1.5 stay in the tree outside those targets (`make signoff-chain` and `handoff-chain`), and ran at `74045e5`. The release history gives each release's account, figures and tests.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.5 | State |
+| Target | Limit | Release 1.0 | Release 1.6 | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner, OCV and aging | 12.5 ns | +0.798 ns | +0.698 ns | met |
-| Hold and removal, every corner (4% early derate at ff) | 0 | +0.119 ns at ff_n40C_1v95 | +0.150 ns at ff_n40C_1v95 | met |
+| Core clock setup, slow corner, OCV and aging | 12.5 ns | +0.798 ns | +0.683 ns | met |
+| Hold and removal, every corner (4% early derate at ff) | 0 | +0.119 ns at ff_n40C_1v95 | +0.131 ns at ff_n40C_1v95 | met |
 | APB clock, scan shift at 20 MHz | 25 ns, 50 ns | met in both modes | met in both modes | met |
 | Port budgets (DSP 5.0, MAC 6.8, APB 11.3 ns; shift 25%) | as listed | sign-off sdc and slack pass | the same | met |
 | Max transition, data and clock | 0.75 ns, 0.5 ns | no violation | no violation | met |
-| Clock-pin slew, typical corner | 150 ps | 96 ps | 137 ps | met |
-| clk insertion delay, slow corner | 3.5 ns | 3.237 ns | 3.294 ns | met |
-| clk skew, slow and fast corner | 0.6 ns; release 1.2 slow at most 0.479 ns | 0.379 ns, 0.101 ns | 0.409 ns, 0.118 ns | met |
-| pclk insertion and skew, slow corner | (reported) | 0.912 ns, 0.009 ns | 0.941 ns, 0.036 ns | reported |
-| Clock nets above the leaves on met3/met4, double width and spacing | every net | 727 of 727 | 748 of 748 | met |
-| Static IR drop per rail, 5 mW per SRAM | 2% | 0.348% | 0.345% | met |
-| Power, sustained workload | from release 1.2: at most 95.0 mW | 98.209 mW | 94.696 mW | met |
-| Die and utilization, fixed at RTL freeze | 4,960,000 um2; 46%, 1.6:1 | 4,956,283 um2; 45.97%, 1.601:1 | unchanged | met |
+| Clock-pin slew, typical corner | 150 ps | 96 ps | 134 ps | met |
+| clk insertion delay, slow corner | 3.5 ns | 3.237 ns | 3.359 ns | met |
+| clk skew, slow and fast corner | 0.6 ns; release 1.2 slow at most 0.479 ns | 0.379 ns, 0.101 ns | 0.381 ns, 0.139 ns | met |
+| pclk insertion and skew, slow corner | (reported) | 0.912 ns, 0.009 ns | 0.847 ns, 0.011 ns | reported |
+| Clock nets above the leaves on met3/met4, double width and spacing | every net | 727 of 727 | 779 of 779 | met |
+| Static IR drop per rail, 5 mW per SRAM | 2% | 0.348% | 0.346% | met |
+| Power, sustained workload (random scenes) | from release 1.2: at most 95.0 mW | 98.209 mW | 94.808 mW | met |
+| Die and utilization, fixed at RTL freeze | 4,960,000 um2; 46%, 1.6:1 | 4,956,283 um2; 45.97%, 1.601:1 | unchanged; pins, pin order and outline of release 1.0 | met |
 | DRC, LVS, antennas, router | clean | clean | clean | met |
-| Sustained coding rate, worst-case workload | 16 MS/s | 19.64 MS/s | 19.64 MS/s | met |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (patched RTL) | met |
-| Mutants, all and control | 26/30, 14/20 | 29/30, 18/20 | 29/30, 18/20 (patched RTL) | met |
-| Placed cells | at most 66,000 (about 33,000 estimated) | 32,331 | 33,779 | met |
-| Spares: clusters, cells, in use | (reported) |  | 69, 1,104, 5 | reported |
-| Spares: every register within reach of a cluster with a usable leaf input of its clock | 200 um |  | farthest register 198.3 um | met |
-| Release 1.5 ECO: cells added, removed, resized, moved | 118, 57, 0, 0 |  | 79, 25, 0, 0 | met |
-| Release 1.5 ECO: nets rerouted | 282 |  | 239 | met |
-| Release 1.5: setup, hold, clk latency and skew against release 1.4 | within 20 ps |  | 0, +3.8, 0, 0 ps | met |
-| Release 1.5: slew of the new flops' pclk leaf, typical and slow | 135 ps, 0.45 ns |  | 107.8 ps, 0.167 ns | met |
-| Release 1.5: masks that change | never met5 or via4 |  | 16 drawn layers, base ones included; met5, via4 unchanged | met |
+| Sustained coding rate, worst-case workload | 16 MS/s | 19.64 MS/s | 19.69 MS/s (carried runs) | met |
+| Lane cycles a firing, four lanes, writes granted | 1,026 (specification) | | mean 1,026, longest 1,029 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.80%, 99.55% (patched RTL) | met |
+| Mutants, all and control | 26/30, 14/20 | 29/30, 18/20 | 28/30, 16/20 (patched RTL) | met |
+| Placed cells | at most 66,000 (about 33,000 estimated) | 32,331 | 37,361 | met |
+| Spares: clusters, cells, in use | (reported) |  | 70, 1,120, 0 | reported |
+| Spares: every register within reach of a cluster with a usable leaf input of its clock | 200 um |  | farthest register 193.9 um | met |
 
-Release 1.0's figures come from its release run at `bc5ce9e`, and release 1.5's from the ECO configuration's record run at `f6664dc` (run record Release 1.5 ECO), which the release run at `74045e5` (run record Release 1.5) repeated on the same final DEF. The figures of releases 1.1 to 1.4 are in the release history.
+Release 1.0's figures come from its release run at `bc5ce9e`. Release 1.6's come from the record run at `b6594a4` (run record Release 1.6 mends and layout), which the release run at `8b39d38` (run record Release 1.6) repeated on the same final DEF; the clock figures are the project's clock report of that layout. The figures of releases 1.1 to 1.5 are in the release history.
 
-Sign-off's mutants check lists three survivors that its bench cannot catch from the ports, and the project's own checks answer them (run record Answers to the mutant survivors). The design is one flat level, so the check of flat timing across a hierarchy does not apply.
+Sign-off's mutants check lists survivors that its bench does not catch from the ports, and the project's own checks answer each of them (run record Answers to the mutant survivors). The design is one flat level, so the check of flat timing across a hierarchy does not apply.
 
 ## State
 
-Closed: releases 1.0 to 1.5, each signed off with `SIGNOFF PASS` on every configuration in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.5 is the latest release: its release run at `74045e5` passed on the six configurations with every project check, the hand-off and the bad-input tests.
+Closed: releases 1.0 to 1.6, each signed off with `SIGNOFF PASS` in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.6 is the latest release: its release run at `8b39d38` passed sign-off with the release bars, every project check, the hand-off, the bad-input tests and the unit benches (run record Release 1.6). `signoff/pending` is empty.
 
-Open: release 1.6. Its three mends and their tests have landed: each test fails on release 1.5's RTL and passes on the mended RTL (run record Release 1.6 mends and layout). Its layout at `908ab3d` is not signed off. A whole sign-off of an earlier layout of it (before the status crossing's last flop) passed every check but gatesim, which that flop mends, and record, with 94.854 mW, setup +0.792 ns and hold +0.126 ns. On the layout at `908ab3d`:
-
-- the clock tree of release 1.0's stages puts lane 0's latest registers at 3.937 ns of clk insertion at the slow corner, over the 3.5 ns limit, with 0.814 ns of skew against 0.6 (project clock report; the earlier layout had 3.285 ns);
-- the equivalence check's bad-input test ends with no answer instead of the planted gate fault;
-- sign-off's frozen check finds clk and rst_n placed 3.4 um south of release 1.0's pins on the west edge, so the abstract would change;
-- its whole sign-off (working tree, build/signoff/ric_fixes_dev) passed 28 checks, gatesim now among them, and failed frozen (those two pins), goals (95.852 mW against 95.0) and record, with setup +0.303 ns and hold +0.140 ns;
-- sign-off has no record row for ric_fixes yet, and the release run is still to be made.
-
-These stand in `signoff/pending`. Left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. What each release leaves out beyond these is in the release history.
+Open, and left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. On release 1.6, the packer's stack depth of four rests on arithmetic and a stress bench, the 1,026-cycle figure assumes every write is granted, the five-lane figure of 834 cycles comes from a probe with no committed test, the lane gate and packer queue proofs were not redone for the new packer, ID is unchanged from release 1.5, and the chain of releases 1.1 to 1.5 was not rebuilt with the changed scripts. What each release leaves out beyond these is in the release history.
 
 ## Building and testing
 
