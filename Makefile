@@ -417,7 +417,7 @@ report-clock: $(BUILD_DIR)/final.odb
 	@mkdir -p $(BUILD_DIR)/reports
 	@status=0; for corner in slow fast; do \
 		REPORT_CORNER=$$corner $(clock_report) flow/report_clock.tcl > $(LOG_DIR)/report_clock_$$corner.log 2>&1 || status=1; \
-		grep -E "^(clock tree|clk|pclk|  |PASS|FAIL)" $(LOG_DIR)/report_clock_$$corner.log | tee $(BUILD_DIR)/reports/clock_$$corner.rpt; \
+		grep -E "^(via resistances|clock tree|clk|pclk|  |PASS|FAIL)" $(LOG_DIR)/report_clock_$$corner.log | tee $(BUILD_DIR)/reports/clock_$$corner.rpt; \
 	done; exit $$status
 
 report-clock-layers: $(BUILD_DIR)/final.odb
@@ -427,8 +427,8 @@ report-clock-layers: $(BUILD_DIR)/final.odb
 	grep -E "^(PASS|FAIL) [0-9]+ clock nets|^FAIL setup" $(BUILD_DIR)/reports/clock_layers.rpt \
 		|| tail -5 $(LOG_DIR)/report_clock_layers.log; exit $$status
 
-# Each report must reject its bad cases: a heavy trunk net, a met2 wire on the trunk, and another
-# net's wire 0.3 um from the trunk.
+# Each report must reject its bad cases: a heavy trunk net, a heavy branch net, a met2 wire on the
+# trunk, and another net's wire 0.3 um from the trunk.
 test-clock-reports: $(BUILD_DIR)/final.odb
 	@CHECK_EDIT=tests/cases/clock_heavy_trunk.tcl REPORT_CORNER=slow $(clock_report) flow/report_clock.tcl \
 		> $(LOG_DIR)/check_heavy_trunk.log 2>&1; \
@@ -436,6 +436,12 @@ test-clock-reports: $(BUILD_DIR)/final.odb
 	if test $$status -ne 0 && grep -q "^FAIL clk slow insertion delay" $(LOG_DIR)/check_heavy_trunk.log; then \
 		echo "the clock report rejects a heavy trunk"; \
 	else echo "the clock report missed a heavy trunk"; exit 1; fi
+	@CHECK_EDIT=tests/cases/clock_loaded_branch.tcl REPORT_CORNER=slow $(clock_report) flow/report_clock.tcl \
+		> $(LOG_DIR)/check_loaded_branch.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(LOG_DIR)/check_loaded_branch.log; \
+	if test $$status -ne 0 && grep -qE "^FAIL clk slow network slew: .* at clk_(branch_lane2_1/X|group_lane2_1_)" $(LOG_DIR)/check_loaded_branch.log; then \
+		echo "the clock report rejects a heavy branch"; \
+	else echo "the clock report missed a heavy branch"; exit 1; fi
 	@CHECK_EDIT=tests/cases/clock_met2_trunk.tcl $(clock_report) flow/report_clock_layers.tcl \
 		> $(LOG_DIR)/check_met2_trunk.log 2>&1; \
 	status=$$?; grep -E "^FAIL clk_trunk_1_out" $(LOG_DIR)/check_met2_trunk.log; \

@@ -10,6 +10,32 @@ if {![file exists $def_file]} {
     exit 1
 }
 
+# Via resistances: the technology LEF gives the cut layers none, so the extraction would count every
+# via as a short. Each corner takes the ohms per cut of the kit's SPICE parameters for the same RC
+# corner as its extraction rules.
+set via_parameters [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_high__cap_high.spice \
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_low__cap_low.spice]
+set via_parameter_names {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4}
+
+# Returns {layer ohms ...} for the cut layers at a corner, from its parameter file; an error if the
+# file or any parameter is missing.
+proc via_resistances {corner} {
+    set file [dict get $::via_parameters $corner]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set result {}
+    foreach {layer parameter} $::via_parameter_names {
+        if {![regexp -line "^\\+\\s*$parameter\\s*=\\s*(\[0-9.eE+-\]+)" $text - ohms]} {
+            error "no $parameter in $file"
+        }
+        lappend result $layer $ohms
+    }
+    return $result
+}
+
 # One corner a session, so that every arrival is that corner's, with its own derates.
 set ::env(SIGNOFF_ROLE) $corner
 read_lef $tech_lef
@@ -32,7 +58,16 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    # The extracted values reach the timer only through a SPEF file.
+    # The extracted values reach the timer only through a SPEF file. Every via counts with the
+    # kit's resistance per cut at the corner.
+    if {[catch {via_resistances $corner} vias]} {
+        puts "FAIL setup: $vias"
+        exit 1
+    }
+    foreach {layer ohms} $vias {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    puts "via resistances at $corner: $vias"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
     file mkdir $build_dir/reports
@@ -157,7 +192,33 @@ foreach port [list $clock_port $apb_clock_port] {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 
+    # every pin of the clock network, from the port's net through the tree cells to the sinks
+    set net_slews {}
+    foreach net $clock_nets {
+        foreach iterm [$net getITerms] {
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins $name]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            lappend net_slews [list $slew $name]
+        }
+    }
+    set net_slews [lsort -real -decreasing -index 0 $net_slews]
+    set over 0
+    foreach item $net_slews {
+        if {[lindex $item 0] > $clock_slew_limit} {
+            incr over
+        }
+    }
+    lassign [lindex $net_slews 0] worst_net_slew worst_net_pin
+    puts [format "  %d clock network pins, %d over %.2f ns, worst %.4f ns at %s" [llength $net_slews] $over \
+        $clock_slew_limit $worst_net_slew $worst_net_pin]
+    foreach item [lrange $net_slews 0 4] {
+        puts [format "    %.4f ns %s" {*}$item]
+    }
+
     set checks [list \
+        "network slew" [expr {$over == 0 && [llength $net_slews] > 0}] [format "%d of %d pins over, worst %.4f ns at %s, limit %.2f" \
+            $over [llength $net_slews] $worst_net_slew $worst_net_pin $clock_slew_limit] \
         "insertion delay" [expr {$late <= $clock_insertion_limit}] [format "%.3f ns, limit %.2f" $late $clock_insertion_limit] \
         "skew" [expr {$skew <= $clock_skew_limit}] [format "%.3f ns, limit %.2f" $skew $clock_skew_limit] \
         "sink slew" [expr {$worst_slew <= $clock_slew_limit}] [format "%.3f ns, limit %.2f" $worst_slew $clock_slew_limit]]
