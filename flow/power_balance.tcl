@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
     }
     if {![regexp {^sky130_fd_sc_hd__(clkbuf|sdlclkp)_\d+$} [$master getName]]} continue
     set output [$inst findITerm [expr {[string match *sdlclkp* [$master getName]] ? "GCLK" : "X"}]]
+    if {[$output getNet] eq "NULL"} continue
     set times {}
     foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isOutputSignal] && [string match sky130_fd_sc_hd__sdf* [[[$iterm getInst] getMaster] getName]]} {
@@ -106,7 +107,9 @@ foreach leaf $leaves {
         odb::dbInst_destroy $inst
         incr cleared
     }
-    set name power_pad_[expr {[llength $pads] + 1}]
+    set index [llength $pads]
+    while {[$block findInst power_pad_[incr index]] ne "NULL"} {}
+    set name power_pad_$index
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
