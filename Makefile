@@ -374,8 +374,8 @@ $(BUILD_DIR)/reports/handoff_check.rpt: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_CHEC
 	grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check_gds.log >> $@.new || status=1; \
 	cat $@.new; if test $$status -eq 0; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-# Release 1.6's views, and those of releases 1.0 to 1.5 from their chain of ECOs.
-handoff: fixes-handoff
+# Release 1.7's views, and those of releases 1.0 to 1.5 from their chain of ECOs.
+handoff: slew-handoff
 handoff-chain: $(BUILD_DIR)/reports/handoff_check.rpt eco-handoff power-handoff spare-handoff metal-handoff error-handoff
 
 # The check must reject a SPEF without the net of one port, an abstract without one pin, a timing
@@ -551,23 +551,23 @@ check-sources: $(BUILD_DIR)/final.odb
 	@python3 flow/power_sources.py $(BUILD_DIR)/final.def signoff/ric.sources.toml --check
 
 # sign-off
-# Release 1.6 from synthesis to GDS, and release 1.0's synthesis, floorplan and grid, whose pins and
-# outline release 1.6 keeps, then the sign-off command on release 1.6 with the project's own checks
-# of its layout and patched RTL beside it. Every step runs, and the target fails if any of them
-# failed. SIGNOFF_FLAGS go to the run of the sign-off command.
+# Release 1.7, the clock slew ECO on release 1.6, from synthesis to GDS, and release 1.0's synthesis,
+# floorplan and grid, whose pins and outline releases 1.6 and 1.7 keep, then the sign-off command on
+# release 1.7 with the project's own checks of its layout and patched RTL beside it. Every step runs,
+# and the target fails if any of them failed. SIGNOFF_FLAGS go to the run of the sign-off command.
 .PHONY: signoff signoff-chain
-signoff: grid fixes-gds fixes-spare-report
+signoff: grid slew-gds slew-spare-report
 	@mkdir -p build/signoff
-	@rm -f $(FIXES_SIGNOFF_OUT).status
-	@( signoff run signoff/ric_fixes.toml --out $(FIXES_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-		> $(FIXES_SIGNOFF_OUT).log 2>&1; echo $$? > $(FIXES_SIGNOFF_OUT).status ) & run=$$!; \
+	@rm -f $(SLEW_SIGNOFF_OUT).status
+	@( signoff run signoff/ric_slew.toml --out $(SLEW_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(SLEW_SIGNOFF_OUT).log 2>&1; echo $$? > $(SLEW_SIGNOFF_OUT).status ) & run=$$!; \
 	status=0; \
-	for check in $(FIXES_OWN_CHECKS); do \
+	for check in $(SLEW_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	wait $$run; \
-	cat $(FIXES_SIGNOFF_OUT).log; \
-	test "$$(cat $(FIXES_SIGNOFF_OUT).status)" = 0 || { echo "FAIL sign-off of $(FIXES_SIGNOFF_OUT)"; status=1; }; \
+	cat $(SLEW_SIGNOFF_OUT).log; \
+	test "$$(cat $(SLEW_SIGNOFF_OUT).status)" = 0 || { echo "FAIL sign-off of $(SLEW_SIGNOFF_OUT)"; status=1; }; \
 	exit $$status
 
 # sign-off of the chain
@@ -1580,4 +1580,4 @@ include mk/error_cones.mk mk/error_eco.mk mk/error_tests.mk mk/error_spares.mk m
 
 # release 1.6 as a new layout of the patched RTL, with release 1.2's power stages and release 1.3's
 # spare stages on it, and its checks
-include mk/fixes_layout.mk mk/fixes_checks.mk
+include mk/fixes_layout.mk mk/fixes_checks.mk mk/slew_layout.mk mk/slew_checks.mk
