@@ -120,6 +120,15 @@ Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 
 
 ``make handoff`` writes release 1.6's views into ``build/ric_fixes/spare/handoff/`` with the spare report, and reads them back with the checks described below. The release run at 8b39d38 wrote and read them back, and their digests are in the run record Release 1.6. The scan chains are eight, seven of clk with 858 or 859 flops and one of pclk with 143, and the 70 spare clusters have 1,120 cells, none in use.
 
+Release 1.7
+-----------
+
+Release 1.7 adds three clock buffers to release 1.6's layout as an ECO (specification, Release 1.7), so that every pin of the core clock's network keeps its transition within 0.5 ns at the slow corner. RTL, registers, ID, ports, pins, outline, SDC files and scan chains are release 1.6's, and no start cell is removed. Base layers change where the three buffers, 20 balancing pads and 85 hold buffers stand and where 15 cells moved beside them, and the routing of the touched nets changes. The netlists, parasitics, Liberty and timing views are new.
+
+The core clock's latency moves with the tree: at the slow corner the project's clock report gives 2.921 to 3.434 ns (mean 3.061 ns) against 2.974 to 3.437 ns on release 1.6 with the same report, and the skew 0.514 ns. The spare clusters are release 1.6's, 70 with 1,120 cells, none in use, and the spare report lists the clock sources of the new layout. A spare change list must be drawn against release 1.7's spare report.
+
+``make handoff`` writes release 1.7's views into ``build/ric_slew/handoff/`` with the spare report, and reads them back with the checks described below. The release run writes and reads them back.
+
 Views
 -----
 

@@ -902,3 +902,62 @@ Left out by the checks
 - Line coverage leaves 2 of 1,022 lines and branch coverage 2 of 441 branches of the patched RTL unreached, in the packer.
 - Sign-off's bench does not catch mutants 5, 94, 99 and 101; unit benches answer them, and why the block bench misses them was not looked into.
 - Earlier weaknesses that concern the layout as such (SRAM figures from typical-only views, no density check or metal fill, scan capture unproved, clock double spacing measured only by the project's report) stand.
+
+Release 1.7
+-----------
+
+Release 1.7 holds every pin of the core clock's network to the 0.5 ns clock transition limit at the slow corner. On release 1.6 the last trunk buffer drove all fifteen branch buffers and lane 0's first branch buffer drove five group buffers 600 to 1,350 um away, and 18 pins reached 0.50 to 0.555 ns. Sign-off's slew check did not report them, and the project's clock report checked only the registers' clock pins. The report now checks every pin of both clock networks, with the kit's via resistances (run record Release 1.7 clock slew ECO).
+
+Release 1.7 is an ECO on release 1.6's final database in ``build/ric_slew``. A second spine driver on the root net takes the eight branch buffers at the register cloud's center, lane 0's first branch shares its group buffers with a second branch buffer, and the group beside lane 0's state memory hangs on a repeater 900 um out. Release 1.2's power stages then route the touched nets, pad the leaves that came early, repair hold and antennas, restore double spacing and fill the core (specification, Release 1.7). RTL, registers, ID, ports, pins and outline are release 1.6's. Its configuration ``signoff/ric_slew.toml`` keeps release 1.6's logic, pins, pin order, outline and placement but for 15 listed cells, and holds power to at most 95.0 mW. ``make signoff`` and ``make handoff`` now build and judge release 1.7.
+
+Results
+~~~~~~~
+
+Release 1.7's figures come from the record run at ``909c55c``, its clock figures from the project's clock report of the same layout. The clock figures of release 1.6 in this table are the same report's on release 1.6's final DEF; the report now counts the vias, so they differ from release 1.6's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - worst clock network pin, slow corner
+     - 0.590 ns, 19 pins over 0.5 ns
+     - 0.444 ns, none over
+   * - setup slack
+     - +0.683 ns
+     - +0.683 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.131 ns
+     - +0.140 ns
+   * - clk insertion, slow corner
+     - 3.437 ns
+     - 3.434 ns
+   * - clk skew, slow corner
+     - 0.464 ns
+     - 0.514 ns
+   * - clock-pin slew, typical corner (sign-off)
+     - 134 ps
+     - 134 ps
+   * - power, workload (random scenes)
+     - 94.808 mW
+     - 94.963 mW
+   * - placed cells
+     - 37,361
+     - 37,468
+
+Building and testing
+~~~~~~~~~~~~~~~~~~~~
+
+``make slew-gds`` builds release 1.7 after release 1.6, ``make slew-checks`` runs the project's checks on its layout (frozen table, supply sources, floorplan and chains, scan, X, clock gate rules, clock reports, equivalence, spare check), and ``make slew-tests`` shows the clock reports and the frozen table check failing on their bad inputs. The RTL and bench are release 1.6's, so CI is unchanged and the unit benches are ``make fixes-unit``.
+
+Left out by the checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The power margin is 0.04 mW. The three buffers cost about 0.17 mW and the 20 pads 0.05 mW, and no trial with fewer pads was run.
+- clk skew at the slow corner rose from 0.464 to 0.514 ns, within the 0.6 ns limit but over the 0.479 ns that release 1.2 set itself.
+- The tree builder still makes release 1.6's tree. A new layout of the RTL would need the three buffers again, in the tree builder or by this ECO.
+- Sign-off's slew check does not hold clock-path pins to the constraints' 0.5 ns limit; the project's clock report stands in for it. Read with sign-off's own slow-corner parasitics, the worst clock pin of release 1.7 is 0.429 ns, a reading outside any committed target.
+- The flow's own extraction still takes vias as shorts, so the repair stages and the power stage's slew judgement are about 5 to 12% optimistic on long clock nets; only the clock report counts the vias.
+- ID is release 1.5's, so software cannot tell releases 1.5, 1.6 and 1.7 apart.
+- Release 1.6's weaknesses of the RTL and its checks stand, since the RTL is the same.

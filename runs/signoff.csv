@@ -95,6 +95,27 @@ ric_power,setup_slack_ns,0.697767
 ric_power,synth_cells,25484
 ric_power,timed_endpoints,30059
 ric_power,wire_length_um,1.54792e+06
+ric_slew,bench_cycles,12482
+ric_slew,bench_lane_rate_excess_cycles,5
+ric_slew,bench_lane_rate_limit_cycles,1026
+ric_slew,bench_lane_rate_longest_crc_cycles,1032
+ric_slew,bench_lane_rate_longest_cycles,1029
+ric_slew,bench_lane_rate_mean_cycles,1026
+ric_slew,bench_throughput_msps,19.69
+ric_slew,bench_workload_random_end_ns,159603
+ric_slew,cell_area_um2,386402
+ric_slew,core_area_um2,4.86826e+06
+ric_slew,die_area_um2,4.95628e+06
+ric_slew,excepted_endpoints,5812
+ric_slew,exceptions,12
+ric_slew,hold_slack_ns,0.13979
+ric_slew,max_delays_ns,12.5
+ric_slew,period_ns,12.5
+ric_slew,power_mw,94.9626
+ric_slew,setup_slack_ns,0.68315
+ric_slew,synth_cells,28285
+ric_slew,timed_endpoints,30925
+ric_slew,wire_length_um,1.69773e+06
 ric_spare,bench_cycles,12516
 ric_spare,bench_throughput_msps,19.64
 ric_spare,cell_area_um2,360777

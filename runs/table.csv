@@ -58,3 +58,8 @@ fixes_dev_4658b15,signoff,0.804,0.000,0.135,0,0,4868257,"full: OPEN record only,
 fixes_trial_lane0_three,spare final,0.414,0.000,0.126,0,0,,"trial copy: lane 0 in three clusters, clk insertion 3.359 ns, skew 0.381 ns; same final DEF as 4a499d1",fixes_release_1_6.rst
 fixes_dev_4a499d1,signoff,0.683,0.000,0.131,0,0,4868257,"full: OPEN record only, 30 passed; 94.808 mW; clk insertion 3.359 ns, skew 0.381 ns",fixes_release_1_6.rst
 release_1_6_8b39d38,signoff,0.683,0.000,0.131,0,0,4868257,"full with release bars: PASS ric_fixes (31 passed), project checks, hand-off (31 PASS), 8 bad-input targets and unit benches in a fresh clone; CI 7.9 min",release_1_6.rst
+slew_check_release_1_6,clock report,,,,,,,"new network slew check on release 1.6's final DEF: FAIL, 19 of 8300 clk pins over 0.5 ns, worst clk_group_lane0_1_5/A 0.590 ns",slew_release_1_7.rst
+slew_trial_spine_and_split,spare final,,,,0,,,"trial copy, tree builder changed: second spine driver and lane 0's first branch in two; 3 pins over, worst 0.600 ns; clk insertion 3.292 ns",slew_release_1_7.rst
+slew_trial_with_repeater,spare final,,,,0,,,"trial copy: the same and a repeater for the farthest group; none over, worst 0.477 ns; clk insertion 3.372 ns, skew 0.481 ns",slew_release_1_7.rst
+slew_eco_fill_kept,signoff,0.683,0.000,0.140,0,0,4868257,"full: FAIL electrical (110 pins over at ss, hold buffers legalized up to 330 um away) and goals (95.001 mW)",slew_release_1_7.rst
+slew_dev_909c55c,signoff,0.683,0.000,0.140,0,0,4868257,"full: OPEN record only, 30 passed, then the record run with the same figures; 94.963 mW; worst clock pin 0.444 ns; clk insertion 3.434 ns, skew 0.514 ns",slew_release_1_7.rst
