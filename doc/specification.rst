@@ -1761,7 +1761,7 @@ The configuration ric_fixes includes the same locked limits, takes the patched R
 Release 1.7
 -----------
 
-Release 1.7 changes only the core clock's tree, as an ECO on release 1.6's final database, so that every pin of the clock network keeps its transition within 0.5 ns at the slow corner. On release 1.6 the last trunk buffer drove all fifteen branch buffers over 1,245 um of wire (338 fF), and lane 0's first branch buffer drove five group buffers over 1,877 um (350 fF), so eighteen pins reached 0.50 to 0.555 ns at ss_100C_1v60. RTL, registers, ID, ports, pins and outline are release 1.6's.
+Release 1.7 changes only the core clock's tree, as an ECO on release 1.6's final database, so that every pin of the clock network keeps its transition within 0.5 ns at the slow corner. In release 1.6's tree the last trunk buffer drives all fifteen branch buffers over 1,245 um of wire (338 fF), and lane 0's first branch buffer drives five group buffers over 1,877 um (350 fF), so eighteen pins reach 0.50 to 0.555 ns at ss_100C_1v60. RTL, registers, ID, ports, pins and outline are release 1.6's.
 
 .. list-table:: Clock buffers added by release 1.7, each a clkbuf_16
    :header-rows: 1
@@ -1783,11 +1783,11 @@ Release 1.7 changes only the core clock's tree, as an ECO on release 1.6's final
      - group buffer 5, which clocks lane 0's state memory 1,350 um from the branch
      - 900 um from the branch towards it, moved south of the memory's halo
 
-The spine driver's place makes the root net and the far branches' net about equal in estimated load (227 and 229 fF in a trial layout), and the trunk buffer keeps 230 fF. A trial with the second branch buffer alone left group 5 at 0.55 ns, over 1,845 um of wire with 87 jogs between met3 and met4, hence the repeater.
+The spine driver's place makes the root net and the far branches' net about equal in estimated load (227 and 229 fF in a trial layout), and the trunk buffer keeps 230 fF. Group 5 needs the repeater because its wire from the tap, about 1,850 um with many jogs between met3 and met4 round the state memory, keeps its input over the limit from any buffer at the tap.
 
-``make slew-gds`` builds release 1.7 in ``build/ric_slew``. Its first stage (``flow/slew_tree.tcl``, settings in ``flow/slew_config.tcl``) removes every decap and fill cell of the start, adds and connects the three buffers, legalizes them with every start cell locked, gives their nets the clock rule and layers, and lists the six touched nets. Release 1.2's power stages then run from the route on, with release 1.6's settings: the touched nets are routed again, leaves that came more than 0.15 ns early get pads, hold is repaired with every start cell held, antennas are repaired, the clock spacing stage restores double spacing and the finish stage fills the core. The balance stage skips clock buffers that drive nothing (the spares' clock buffers) and numbers its pads after release 1.6's. With the fill of the start kept, the hold buffers could only be legalized into the sites freed beside the new buffers, up to 330 um from their nets, and broke the data transition limit.
+``make slew-gds`` builds release 1.7 in ``build/ric_slew``. Its first stage (``flow/slew_tree.tcl``, settings in ``flow/slew_config.tcl``) removes every decap and fill cell of the start, adds and connects the three buffers, legalizes them with every start cell locked, gives their nets the clock rule and layers, and lists the six touched nets. Release 1.2's power stages then run from the route on, with release 1.6's settings: the touched nets are routed again, leaves that came more than 0.15 ns early get pads, hold is repaired with every start cell held, antennas are repaired, the clock spacing stage restores double spacing and the finish stage fills the core. The balance stage skips clock buffers that drive nothing (the spares' clock buffers) and numbers its pads after release 1.6's. The fill is removed first so that the hold buffers are legalized beside their nets.
 
-The project's clock report (``make slew-report-clock``) times both clock networks at the slow and fast corners on extracted wires. Its network slew check holds every pin from the port through the tree cells to the sinks to the clock transition limit. Each via counts with the kit's resistance per cut for the RC corner of the extraction rules (the res_high parameters at the slow corner, res_low at the fast one), since the technology LEF gives the cut layers none. The sign-off command's slew check did not report release 1.6's clock pins over the constraints' 0.5 ns clock limit, so this check stands in for that limit.
+The project's clock report (``make slew-report-clock``) times both clock networks at the slow and fast corners on extracted wires. Its network slew check holds every pin from the port through the tree cells to the sinks to the clock transition limit. Each via counts with the kit's resistance per cut for the RC corner of the extraction rules (the res_high parameters at the slow corner, res_low at the fast one), since the technology LEF gives the cut layers none. The sign-off command's slew check does not hold clock-path pins to the constraints' 0.5 ns clock limit, so this check stands in for that limit.
 
 The configuration ric_slew takes the patched RTL and release 1.6's synthesis and judges ``build/ric_slew/final``. Its [frozen] table (``signoff/ric_slew.frozen.toml``, written by ``make slew-frozen-table`` from the balance and clock spacing stages' reports) starts at release 1.6's final DEF and keeps logic, pins, pin order, outline and placement, with the leaves shifted beside their pads and the cells that the spacing stage moved as exceptions. Its goals are power at most 95.0 mW, no start cell removed, and at most 15 moved, the count that the reports give.
 
