@@ -127,7 +127,7 @@ Release 1.7 adds three clock buffers to release 1.6's layout as an ECO (specific
 
 The core clock's latency moves with the tree: at the slow corner the project's clock report gives 2.921 to 3.434 ns (mean 3.061 ns) against 2.974 to 3.437 ns on release 1.6 with the same report, and the skew 0.514 ns. The spare clusters are release 1.6's, 70 with 1,120 cells, none in use, and the spare report lists the clock sources of the new layout. A spare change list must be drawn against release 1.7's spare report.
 
-``make handoff`` writes release 1.7's views into ``build/ric_slew/handoff/`` with the spare report, and reads them back with the checks described below. The release run writes and reads them back.
+``make handoff`` writes release 1.7's views into ``build/ric_slew/handoff/`` with the spare report, and reads them back with the checks described below. The release run at 5fbcc30 wrote and read them back, and their digests are in the run record Release 1.7.
 
 Views
 -----

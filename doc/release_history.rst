@@ -908,7 +908,7 @@ Release 1.7
 
 Release 1.7 holds every pin of the core clock's network to the 0.5 ns clock transition limit at the slow corner. On release 1.6 the last trunk buffer drove all fifteen branch buffers and lane 0's first branch buffer drove five group buffers 600 to 1,350 um away, and 18 pins reached 0.50 to 0.555 ns. Sign-off's slew check did not report them, and the project's clock report checked only the registers' clock pins. The report now checks every pin of both clock networks, with the kit's via resistances (run record Release 1.7 clock slew ECO).
 
-Release 1.7 is an ECO on release 1.6's final database in ``build/ric_slew``. A second spine driver on the root net takes the eight branch buffers at the register cloud's center, lane 0's first branch shares its group buffers with a second branch buffer, and the group beside lane 0's state memory hangs on a repeater 900 um out. Release 1.2's power stages then route the touched nets, pad the leaves that came early, repair hold and antennas, restore double spacing and fill the core (specification, Release 1.7). RTL, registers, ID, ports, pins and outline are release 1.6's. Its configuration ``signoff/ric_slew.toml`` keeps release 1.6's logic, pins, pin order, outline and placement but for 15 listed cells, and holds power to at most 95.0 mW. ``make signoff`` and ``make handoff`` now build and judge release 1.7.
+Release 1.7 is an ECO on release 1.6's final database in ``build/ric_slew``. A second spine driver on the root net takes the eight branch buffers at the register cloud's center, lane 0's first branch shares its group buffers with a second branch buffer, and the group beside lane 0's state memory hangs on a repeater 900 um out. Release 1.2's power stages then route the touched nets, pad the leaves that came early, repair hold and antennas, restore double spacing and fill the core (specification, Release 1.7). RTL, registers, ID, ports, pins and outline are release 1.6's. Its configuration ``signoff/ric_slew.toml`` keeps release 1.6's logic, pins, pin order, outline and placement but for 15 listed cells, and holds power to at most 95.0 mW. ``make signoff`` and ``make handoff`` now build and judge release 1.7. The record run at ``909c55c`` wrote ric_slew's figures, and the release run at ``5fbcc30`` passed in a fresh clone beside the locked limits (run record Release 1.7).
 
 Results
 ~~~~~~~

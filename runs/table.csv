@@ -63,3 +63,4 @@ slew_trial_spine_and_split,spare final,,,,0,,,"trial copy, tree builder changed:
 slew_trial_with_repeater,spare final,,,,0,,,"trial copy: the same and a repeater for the farthest group; none over, worst 0.477 ns; clk insertion 3.372 ns, skew 0.481 ns",slew_release_1_7.rst
 slew_eco_fill_kept,signoff,0.683,0.000,0.140,0,0,4868257,"full: FAIL electrical (110 pins over at ss, hold buffers legalized up to 330 um away) and goals (95.001 mW)",slew_release_1_7.rst
 slew_dev_909c55c,signoff,0.683,0.000,0.140,0,0,4868257,"full: OPEN record only, 30 passed, then the record run with the same figures; 94.963 mW; worst clock pin 0.444 ns; clk insertion 3.434 ns, skew 0.514 ns",slew_release_1_7.rst
+release_1_7_5fbcc30,signoff,0.683,0.000,0.140,0,0,4868257,"full with release bars: PASS ric_slew (31 passed, record 23 of 23), project checks, hand-off (31 PASS), slew-tests and fixes-unit in a fresh clone; CI 8.1 min",release_1_7.rst

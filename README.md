@@ -17,7 +17,7 @@ The final layout of release 1.7 (`make slew-picture-routed`), with the logic in 
 | 1.4 | 41cff76 | write error on read-only registers, in metal only | run record Release 1.4 |
 | 1.5 | 74045e5 | bus error interrupt (INT_STATUS and INT_ENABLE bit 2), all-layer ECO with a second spare cluster | run record Release 1.5 |
 | 1.6 | 8b39d38 | three RTL mends (a transfer applies at one firing start, a lane's 16 cycles a sample on carried runs, the status bus after a short rst_n), laid out as a new run of the patched RTL | run record Release 1.6 |
-| 1.7 | release run pending | every clock network pin within 0.5 ns at the slow corner, three clock buffers added as an ECO on release 1.6 | run record Release 1.7 |
+| 1.7 | 5fbcc30 | every clock network pin within 0.5 ns at the slow corner, three clock buffers added as an ECO on release 1.6 | run record Release 1.7 |
 
 Releases 1.1 to 1.5 are ECOs, each on the final database of the one before. Release 1.6 is a new layout of the patched RTL with the stages of releases 1.0, 1.2 and 1.3 (specification, Release 1.6). Release 1.7 is an ECO on release 1.6's final database that adds three clock buffers and keeps its RTL (specification, Release 1.7), and `make signoff` and `make handoff` now build and judge release 1.7, with release 1.6 built on the way. The ECO scripts and patches of releases 1.1 to 1.5 stay in the tree outside those targets (`make signoff-chain` and `handoff-chain`), and ran at `74045e5`. The release history gives each release's account, figures and tests.
 
@@ -47,7 +47,7 @@ Releases 1.1 to 1.5 are ECOs, each on the final database of the one before. Rele
 | Spares: clusters, cells, in use | (reported) |  | 70, 1,120, 0 | reported |
 | Spares: every register within reach of a cluster with a usable leaf input of its clock | 200 um |  | farthest register 193.9 um | met |
 
-Release 1.0's figures come from its release run at `bc5ce9e`. Release 1.7's come from the record run at `909c55c` (run record Release 1.7 clock slew ECO); the clock figures are the project's clock report of that layout, which counts the kit's via resistances. The figures of releases 1.1 to 1.6 are in the release history.
+Release 1.0's figures come from its release run at `bc5ce9e`. Release 1.7's come from the record run at `909c55c` (run record Release 1.7 clock slew ECO), which the release run at `5fbcc30` (run record Release 1.7) repeated on the same final DEF; the clock figures are the project's clock report of that layout, which counts the kit's via resistances. The figures of releases 1.1 to 1.6 are in the release history.
 
 Sign-off's slew check did not hold the clock networks' pins to the constraints' 0.5 ns limit on clock paths: release 1.6 passed it with 18 such pins at up to 0.555 ns. The project's clock report checks that limit on every pin of both clock networks at both corners (network slew), and stands in for it.
 
@@ -55,7 +55,7 @@ Sign-off's mutants check lists survivors that its bench does not catch from the 
 
 ## State
 
-Closed: releases 1.0 to 1.6, each signed off with `SIGNOFF PASS` in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.7 passed sign-off in the development tree at `909c55c` with only its record open, and the record run wrote its figures to `runs/signoff.csv`; its release run from a clean checkout has not run yet. `signoff/pending` is empty.
+Closed: releases 1.0 to 1.7, each signed off with `SIGNOFF PASS` in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.7 is the latest release: its release run at `5fbcc30` passed sign-off with the release bars, every project check, the hand-off, the bad-input tests and the unit benches, and CI passed at the same commit (run record Release 1.7). `signoff/pending` is empty.
 
 Open, and left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. On releases 1.6 and 1.7, the packer's stack depth of four rests on arithmetic and a stress bench, the 1,026-cycle figure assumes every write is granted, the five-lane figure of 834 cycles comes from a probe with no committed test, the lane gate and packer queue proofs were not redone for the new packer, ID is unchanged from release 1.5, and the chain of releases 1.1 to 1.5 was not rebuilt with the changed scripts. Release 1.7's clk skew at the slow corner, 0.514 ns, is within the 0.6 ns limit but over the 0.479 ns that release 1.2 set itself, its power margin is 0.04 mW, and the tree builder still makes release 1.6's tree without the three buffers. What each release leaves out beyond these is in the release history.
 
