@@ -55,7 +55,7 @@ Sign-off's mutants check lists survivors that its bench does not catch from the 
 
 ## State
 
-Closed: releases 1.0 to 1.7, each signed off with `SIGNOFF PASS` in a clean-checkout run, with every target above met and the hand-off views of each. Release 1.7 is the latest release: its release run at `5fbcc30` passed sign-off with the release bars, every project check, the hand-off, the bad-input tests and the unit benches, and CI passed at the same commit (run record Release 1.7). `signoff/pending` is empty.
+Closed: releases 1.0 to 1.7, each signed off with `SIGNOFF PASS` in a clean-checkout run, with every target of the requirements met and the hand-off views of each. Release 1.7 is the latest release: its release run at `5fbcc30` passed sign-off with the release bars, every project check, the hand-off, the bad-input tests and the unit benches, and CI passed at the same commit (run record Release 1.7). `signoff/pending` is empty.
 
 Open, and left out by the checks: the SRAMs' timing, power and drop rest on a typical-only view and are estimates, density rules and metal fill are not checked, no proof covers scan capture, and only the project's own report measures the double spacing of the clock nets. On releases 1.6 and 1.7, the packer's stack depth of four rests on arithmetic and a stress bench, the 1,026-cycle figure assumes every write is granted, the five-lane figure of 834 cycles comes from a probe with no committed test, the lane gate and packer queue proofs were not redone for the new packer, ID is unchanged from release 1.5, and the chain of releases 1.1 to 1.5 was not rebuilt with the changed scripts. Release 1.7's clk skew at the slow corner, 0.514 ns, is within the 0.6 ns limit but over the 0.479 ns that release 1.2 set itself, its power margin is 0.04 mW, and the tree builder still makes release 1.6's tree without the three buffers. What each release leaves out beyond these is in the release history.
 
